@@ -1,0 +1,363 @@
+Interface
+=========
+
+This note gives what is seen at the ports of ``mru`` and at the boundaries of its two hardened partitions.
+The testbench and the reference model are written from it. Cycle numbers count ``core_clk`` cycles, and
+cycle c0 of a beat is the cycle in which ``color_in_valid`` and ``color_in_ready`` are both high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Drives
+   * - ``core_clk``
+     - 0.909 ns
+     - everything except the fill side of the pointer queue
+   * - ``fabric_clk``
+     - 0.8 ns
+     - the fill link, the fill side of the queue and the write ports of the pointer RAMs
+   * - ``core_rst_n``
+     - asynchronous, active low
+     - held low for at least 4 cycles of both clocks
+   * - ``fabric_rst_n``
+     - asynchronous, active low
+     - held low for at least 4 cycles of both clocks
+
+The two clocks are asynchronous. In scan shift both run at 10 ns with ``scan_en`` high. In functional
+operation ``scan_en`` is low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Clock
+     - Meaning
+   * - ``color_in_valid``
+     - in
+     - core
+     - a beat is offered
+   * - ``color_in_ready``
+     - out
+     - core
+     - the unit takes the beat in this cycle; registered
+   * - ``color_in_data[2047:0]``
+     - in
+     - core
+     - 16 pixels of a line, or a configuration packet
+   * - ``color_in_config``
+     - in
+     - core
+     - the beat is a configuration packet
+   * - ``color_in_rt[2:0]``
+     - in
+     - core
+     - render target; read on a line's first beat and on configuration packets
+   * - ``color_in_addr[31:0]``
+     - in
+     - core
+     - line address; read on a line's first beat
+   * - ``color_in_mask_index[6:0]``
+     - in
+     - core
+     - mask-table entry of the line; read on a save line's first beat
+   * - ``color_in_mask_clear``
+     - in
+     - core
+     - the line starts its mask entry afresh; read on a save line's first beat
+   * - ``pointer_fill_valid``
+     - in
+     - fabric
+     - a fill beat is sent
+   * - ``pointer_fill_data[255:0]``
+     - in
+     - fabric
+     - the pointers of one input beat
+   * - ``pointer_fill_link_up``
+     - out
+     - fabric
+     - the pointer queue is out of reset and takes fill beats; registered
+   * - ``pointer_fill_credit``
+     - out
+     - fabric
+     - one-cycle pulse for each queue slot freed; registered
+   * - ``color_out_valid``
+     - out
+     - core
+     - a color beat is sent
+   * - ``color_out_data[2047:0]``
+     - out
+     - core
+     - compacted fragments (save) or resolved pixels (resolve)
+   * - ``color_out_addr[31:0]``, ``color_out_rt[2:0]``
+     - out
+     - core
+     - the line's address and render target
+   * - ``color_out_beat[1:0]``
+     - out
+     - core
+     - beat number in the line; 0 for a resolved line
+   * - ``color_out_resolved``
+     - out
+     - core
+     - the beat is a whole resolved line
+   * - ``pointer_out_valid``, ``pointer_out_data[255:0]``
+     - out
+     - core
+     - renumbered pointers of a save beat
+   * - ``pointer_out_addr[31:0]``, ``pointer_out_rt[2:0]``, ``pointer_out_beat[1:0]``
+     - out
+     - core
+     - the line's address, render target and the beat number
+   * - ``mask_out_valid``, ``mask_out_data[127:0]``
+     - out
+     - core
+     - the merged mask entry of a save line
+   * - ``mask_out_addr[31:0]``, ``mask_out_rt[2:0]``
+     - out
+     - core
+     - the line's address and render target
+   * - ``mask_out_max[1:0]``, ``mask_out_grew``
+     - out
+     - core
+     - line state, defined under Mask table
+   * - ``color_out_credit``, ``pointer_out_credit``, ``mask_out_credit``
+     - in
+     - core
+     - one-cycle pulse for each downstream buffer entry freed
+   * - ``scan_en``, ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
+     - in, in, out
+     - both
+     - scan shift; chain i runs from ``scan_in[i]`` to ``scan_out[i]``
+
+Every output is driven from a register. Valid outputs, ``color_in_ready``, ``pointer_fill_link_up`` and
+``pointer_fill_credit`` are low from the third cycle of their domain's reset on. While a stream's valid is low,
+its other outputs keep the values of its last beat, and before its first beat after power-up they are
+undefined.
+
+Data layout
+-----------
+
+A line is 8x8 pixels sent as four beats. Beat b carries pixels 16b to 16b+15 of the line, and pixel i of a
+beat is at ``color_in_data[128*i +: 128]``. A pixel holds four 32-bit fragments, fragment f at bits
+``[32*f +: 32]`` of the pixel, and a fragment is RGBA8 with channel c (R, G, B, A for c = 0 to 3) at bits
+``[8*c +: 8]``. Fragments that no sample points at may hold any value.
+
+A fill beat holds the pointers of one input beat. Sample s of pixel i points at fragment
+``pointer_fill_data[16*i + 2*s +: 2]``. Slice k handles pixels 4k to 4k+3 of every beat, which are
+``color_in_data[512*k +: 512]`` and ``pointer_fill_data[64*k +: 64]``.
+
+Color input stream
+------------------
+
+A transfer happens in every cycle in which ``color_in_valid`` and ``color_in_ready`` are both high. The
+source keeps ``color_in_valid`` and the beat unchanged until it is taken. ``color_in_ready`` is a register
+and does not depend on the offered beat in the same cycle.
+
+Beats with ``color_in_config`` low are data beats. They are counted in fours, and every fourth one ends a
+line. The first data beat of a line carries the header (``color_in_rt``, ``color_in_addr``,
+``color_in_mask_index``, ``color_in_mask_clear``), which is ignored on beats 1 to 3.
+
+A beat with ``color_in_config`` high is a configuration packet. It sets render target ``color_in_rt`` to
+resolve mode when ``color_in_data[0]`` is 1 and to save mode when it is 0. All other bits are ignored and the
+packet produces no output. A packet is applied in order: every line whose first beat is taken after the
+packet uses the new mode, including a line whose first beat follows in the next cycle. A packet between the
+beats of a line does not end or change that line, and applies from the next line on. After a core reset every
+render target is in save mode.
+
+A configuration packet never waits for a pointer plane or an output credit. A line's first beat may wait in
+the unit (``color_in_ready`` low in the following cycles) until its pointer plane is complete in the queue,
+the output credits of its mode are held, and its first output beat would leave after the previous line's
+last one. Once a line's first beat has started, its other beats are taken at the rate of the line's mode and
+the line never stalls inside the unit.
+
+Save mode
+---------
+
+For each pixel, fragment f is used when any of its eight samples points at f. Used fragments are packed to
+the low slots in increasing index order, and unused slots are sent as zero. Each pointer is replaced by the
+slot of its fragment after packing. The pixel's count is the number of used fragments minus one (0 to 3).
+
+Example: pointers 3, 3, 1, 1, 3, 3, 3, 1 use fragments 1 and 3. The output pixel is {0, 0, fragment 3,
+fragment 1} from slot 3 down to slot 0, the pointers become 1, 1, 0, 0, 1, 1, 1, 0, and the count is 1.
+
+A save line gives four color beats and four pointer beats, each with the pixels and pointers of the input
+beat of the same number and in the same bit positions, and one mask beat. Color and pointer beats of a beat
+number leave in the same cycle.
+
+Resolve mode
+------------
+
+Channel c of a resolved pixel is ``(sum over s of channel c of fragment[pointer_s] + 4) >> 3`` over the eight
+samples, which is the mean rounded to nearest with halves rounded up. A resolved line leaves as one color beat
+and no pointer or mask beat. Its pixels are tiled by slice: pixel 4k+j of input beat b is at
+``color_out_data[512*k + 128*b + 32*j +: 32]``. This order keeps every output bit fed by one slice.
+
+Output streams and credits
+--------------------------
+
+The three output streams have no ready. Each beat is a one-cycle pulse of its valid. Beats of one stream leave
+in line order, and the beats of a save line leave in beat order. The order of beats of different streams is
+free, except that a line's color and pointer beats of one number leave together and its mask beat leaves no
+earlier than its last color beat.
+
+Each stream has a credit counter that starts at the downstream buffer depth on leaving core reset. A line
+takes its credits when it starts: a save line takes 4 color, 4 pointer and 1 mask credit, a resolved line 1
+color credit. The downstream returns one credit pulse for each buffer entry that it frees, in any cycle after
+it has received the beat, including a cycle in which the unit sends another beat or takes credits for a new
+line; all of these are counted. The downstream never sends credits that it has not received beats for, and it
+is reset with ``core_rst_n``, after which it holds its whole depth free without sending credits.
+
+The counters start at the minimum depths below, which give one line every 4 cycles when the downstream
+returns each credit in the cycle after the beat arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Depth (minimum for full rate)
+   * - color
+     - 16
+   * - pointer
+     - 16
+   * - mask
+     - 4
+
+Mask table
+----------
+
+The table has 128 entries, each the allocated count of all 64 pixels of a line, 2 bits a pixel as the count
+minus one. Pixel p of a line is pixel p mod 16 of beat p / 16 and is at bits ``[2*p +: 2]`` of an entry.
+Pixels 0 to 31 are held in one RAM and pixels 32 to 63 in the other, and each half of each entry has its own
+valid bit. After a core reset every half is invalid and reads as count 1 (code 0).
+
+For each save line with entry e = ``color_in_mask_index``:
+
+- baseline: the stored entry e, with invalid halves read as code 0; when ``color_in_mask_clear`` is set, every
+  pixel's baseline is code 0 instead
+- merged: the larger of the pixel's baseline code and its count from the line
+- the merged entry is written back to entry e, both halves become valid, and it leaves as ``mask_out_data``
+- ``mask_out_max`` is the largest code in the merged entry
+- ``mask_out_grew`` is 1 when any pixel's merged code is above its baseline code
+
+Resolve lines neither read nor write the table.
+
+Lines use the table strictly in order. Each line sees the entry as the previous line with the same index left
+it, whether it follows that line at once, with gaps, or with configuration packets or other lines between.
+The unit reads each RAM word once a line and writes it once, and a line that follows another with the same
+index takes the entry from a bypass register where the RAM could not yet return it. A RAM returns a corrupted
+word for a read and a write of one word on one edge, so a missing bypass shows in simulation.
+
+Pointer fill link
+-----------------
+
+The metadata cache sends exactly one pointer plane of four fill beats for each data line, in the color
+stream's line order, and none for configuration packets. Beat b of a plane holds the pointers of the line's
+input beat b. Planes are paired with lines by position alone.
+
+A fill beat is taken in every ``fabric_clk`` cycle in which ``pointer_fill_valid`` and
+``pointer_fill_link_up`` are both high. Beats are ignored while ``pointer_fill_link_up`` is low. The link
+partner holds its credit count at zero while ``pointer_fill_link_up`` is low and sets it to 32 in the cycle
+after it sees it high. It starts a plane only with a credit in hand, and uses one credit a plane.
+``pointer_fill_credit`` returns one credit for each slot that a line frees after it has read its last pointer
+word.
+
+When ``pointer_fill_link_up`` falls, the partner discards its current plane and every plane not yet sent.
+After it rises, the partner sends nothing until the flush restarts, and then begins with beat 0 of the
+restarted flush's first plane. The link has no first-beat marker, so a partner that resumed in mid-plane would
+split every later plane across two slots.
+
+To sustain one line every 4 core cycles, fill beats must arrive on at least 88% of fabric cycles during a
+flush (4 beats in 4.5 fabric cycles, since a line lasts 3.64 ns).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What the unit does
+   * - ``core_rst_n`` alone
+     - Lines in flight are lost and no further output beat of them is sent. The configuration table returns to
+       save mode, credit counters to the downstream depths and every mask half to invalid. The pointer queue is
+       emptied in both domains, so ``pointer_fill_link_up`` falls and rises again after the reset. The next plane
+       sent after that is paired with the next line taken.
+   * - ``fabric_rst_n`` alone
+     - The pointer queue is emptied and a partly filled plane is dropped. A line whose first beat was taken
+       before the queue reset reached the core side finishes with every pointer of the beats that start from
+       then on taken as zero, including a first beat still waiting for its plane; such a line takes no queue
+       slot. Its outputs and credits are otherwise normal, so the output streams stay whole. While the queue is in
+       reset, ``color_in_ready`` is low at line boundaries, and lines taken after it wait for new planes.
+   * - both
+     - Everything is cleared, as at power-on.
+
+The queue is held in reset in both domains while either reset is applied, so both Gray pointers and their
+synchronizers are cleared together. ``color_in_ready`` is low while the core domain is in reset and rises a few
+cycles after ``core_rst_n`` rises. ``pointer_fill_link_up`` is low while the queue is in reset in the fabric
+domain. A beat offered in the first cycle that ``color_in_ready`` is high, and a fill beat sent in the first
+cycle that ``pointer_fill_link_up`` is high, are taken.
+
+The color cache completes a line whose first beat was taken before it restarts the flush. The chip restarts
+both caches' flushes together after any reset, and the downstream of the three output streams is reset with
+``core_rst_n``.
+
+Latency and rate
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Lines
+     - First input beat to first output beat
+   * - save
+     - one every 4 cycles
+     - 6 cycles
+   * - resolve, 4 lanes
+     - one every 4 cycles
+     - 9 cycles
+   * - resolve, 2 lanes
+     - one every 8 cycles
+     - 13 cycles
+
+The figures hold when no line waits for a plane or a credit. The limit on the first-beat latency is 13 cycles.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Same mask index on consecutive save lines, back to back
+     - Second line merges into the first line's result (bypass)
+   * - Same mask index with gaps, or with other lines between
+     - Second line merges into the stored result
+   * - ``color_in_mask_clear`` on a line
+     - Baseline code 0 for every pixel, also when the entry is in the bypass
+   * - Read and write of one mask RAM word on one edge
+     - Never issued by the unit; the model corrupts the word if it were
+   * - Configuration packet inside a line
+     - Applied in order; the line keeps its mode, the next line takes the new one
+   * - Configuration packet in the cycle before a first beat
+     - The line takes the new mode
+   * - Credit returned in the cycle a beat is sent or a line takes credits
+     - Both counted
+   * - Beat offered in the first cycle ``color_in_ready`` is high after a reset
+     - Taken
+   * - Fill beat in the first cycle ``pointer_fill_link_up`` is high
+     - Taken
+   * - Fill beat while ``pointer_fill_link_up`` is low
+     - Ignored
+   * - Pointer slot written while read
+     - Cannot happen, because a slot is read only once its plane is complete and is refilled only after its
+       credit is returned
