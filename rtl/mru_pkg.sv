@@ -31,10 +31,11 @@ package mru_pkg;
   localparam int RAM_ADDR_BITS = 7;
   localparam int RAM_DATA_BITS = 64;
 
-  // Downstream buffer depths, which are the output credit counters' start values
-  localparam int COLOR_OUT_CREDITS = 16;
-  localparam int POINTER_OUT_CREDITS = 16;
-  localparam int MASK_OUT_CREDITS = 4;
+  // Downstream buffer depths, which are the output credit counters' start values. These are the
+  // smallest that keep one line every 4 cycles when each credit returns in the cycle after its beat.
+  localparam int COLOR_OUT_CREDITS = 12;
+  localparam int POINTER_OUT_CREDITS = 12;
+  localparam int MASK_OUT_CREDITS = 3;
 
   // SCAN
   localparam int SLICE_SCAN_CHAINS = 7;
