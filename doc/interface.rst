@@ -137,8 +137,9 @@ Ports
      - both
      - scan shift; chain i runs from ``scan_in[i]`` to ``scan_out[i]``
 
-Every output is driven from a register. Valid outputs, ``color_in_ready``, ``pointer_fill_link_up`` and
-``pointer_fill_credit`` are low from the third cycle of their domain's reset on. While a stream's valid is low,
+Every output is driven from a register. ``color_in_ready``, ``pointer_fill_link_up`` and ``pointer_fill_credit``
+are low after the third clock edge that samples their domain's reset pin low, and the three output valids after
+the fourth. While a stream's valid is low,
 its other outputs keep the values of its last beat, and before its first beat after power-up they are
 undefined.
 
@@ -224,11 +225,11 @@ returns each credit in the cycle after the beat arrives.
    * - Stream
      - Depth (minimum for full rate)
    * - color
-     - 16
+     - 12
    * - pointer
-     - 16
+     - 12
    * - mask
-     - 4
+     - 3
 
 Mask table
 ----------
@@ -299,13 +300,15 @@ Resets
    * - both
      - Everything is cleared, as at power-on.
 
-The queue is held in reset in both domains while either reset is applied, so both Gray pointers and their
-synchronizers are cleared together. ``color_in_ready`` is low while the core domain is in reset and rises a few
+The queue is held in reset in both domains while either reset is applied, and each side leaves reset only
+after it has seen the other side's queue reset, so both Gray pointers and their synchronizers are cleared
+together even for a reset of the minimum length. ``color_in_ready`` is low while the core domain is in reset and rises a few
 cycles after ``core_rst_n`` rises. ``pointer_fill_link_up`` is low while the queue is in reset in the fabric
 domain. A beat offered in the first cycle that ``color_in_ready`` is high, and a fill beat sent in the first
 cycle that ``pointer_fill_link_up`` is high, are taken.
 
-The color cache completes a line whose first beat was taken before it restarts the flush. The chip restarts
+After a fabric reset alone, the color cache completes a line whose first beat was taken before it restarts the
+flush. After a core reset the unit has dropped the line, and the cache restarts at once. The chip restarts
 both caches' flushes together after any reset, and the downstream of the three output streams is reset with
 ``core_rst_n``.
 

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who
+worked concrete cases through it. A second reading of the plan and the requirements added cases S1 to S5.
+Each row gives the failing case, its severity, what the design does about it, and the testbench run (``+test=``
+name) or layout run that keeps it covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 2 resolve lanes, a save line admitted a few cycles after a resolve line leaves its first beat
+       before the resolved beat, under the wrong tag, or collides with it. Three lanes need two cycles a beat
+       like two.
+     - high
+     - Only 4 and 2 lanes elaborate. Admission waits until a line's first output would follow the previous
+       line's last. 4 lanes are built, so resolve keeps one line every 4 cycles.
+     - ``order`` (resolve then save at every gap from 0 to 13 cycles)
+   * - R2
+     - A registered ready cannot see ``color_in_config``, so a flush ending in a configuration packet with no
+       plane queued never completes.
+     - high
+     - One-beat holding stage in the slices. A beat is taken whenever the stage is free, and a packet is applied
+       in c1 without a plane or credit.
+     - ``config``
+   * - R3
+     - A ready decided before the mode is known either overruns a downstream buffer or stalls resolve lines
+       that need only one color credit.
+     - medium
+     - Admission uses the decoded mode from the holding stage and takes credits by mode.
+     - ``credits`` (each stream starved in turn, save and resolve lines)
+   * - R4
+     - A credit is away about 14 cycles, so a downstream with 8 color credits runs about 30% under the target
+       rate.
+     - medium
+     - The Interface document states the minimum depths for the final pipeline, and the counters start at the
+       downstream depths.
+     - ``workload`` (run at exactly the minimum credits, prints cycles a line by mode)
+   * - R5
+     - A reused mask index keeps the old tile's larger counts, so ``mask_out_max`` is wrong and
+       ``mask_out_grew`` is 0.
+     - medium
+     - ``color_in_mask_clear`` starts the entry afresh, also through the bypass.
+     - ``mask``
+   * - R6
+     - A read issued one cycle ahead of the merge meets the previous beat's write of the same word on one edge.
+     - medium
+     - Each RAM word is read once a line and written once, and a following line with the same index takes the
+       entry from the bypass register. The RAM model corrupts a same-edge read and write.
+     - ``mask``, ``random``
+   * - R7
+     - A partner that idles one fabric cycle between planes runs the unit 9% slow, and an out-of-order plane is
+       used for the wrong line without a sign.
+     - medium
+     - The Interface document states one plane per data line in order and a duty of at least 88%. No hardware
+       check, because there is no error output.
+     - ``workload`` (fill partner at exactly the minimum rate)
+   * - R8
+     - A reset of one domain leaves stale planes queued, or clears a Gray pointer under a live synchronizer.
+     - high
+     - The queue is reset in both domains while either reset is applied, ``pointer_fill_link_up`` restarts the
+       partner's credits, and resets last at least 4 cycles of both clocks.
+     - ``core_reset``, ``fabric_reset``, ``both_resets``
+   * - R9
+     - Credits returned just after reset are lost, and a one-entry mask sink then deadlocks.
+     - high
+     - Counters start at the downstream depths and the downstream sends no initial credits.
+     - ``core_reset`` (credits in each of the first 4 cycles after reset)
+   * - R10
+     - Mask RAMs at mid-height of the writeback's east edge block M4 over 67 um, leaving about 800 pins on M6
+       alone there.
+     - high
+     - The writeback strip runs past the south end of the stack, with both mask RAMs there. The slice RAM stays
+       clear of the west and east pin edges.
+     - placement run record and the floorplan check
+   * - R11
+     - A0 repaired only to 100 ps leaves about 500 fragment nets a slice between 75 and 100 ps, far beyond the
+       B0 ECO's 3% of instances.
+     - high
+     - The A0 flow repairs slew to 75 ps and hold to 10 ps of uncertainty, while the A0 constraints keep the A0
+       limits.
+     - report of nets over 75 ps and hold under 10 ps after each A0 route (not yet built)
+   * - R12
+     - With ``scan_en`` held high in the flow, clock gates pass no edge, so shift paths get no hold repair.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, and only sign-off's modes fix it. Chains are stitched
+       within clock-gate groups.
+     - sign-off hold in ``shift`` at the fast corner (not yet run)
+   * - S1
+     - After a fabric reset, a first beat held for its plane takes the restarted flush's plane 0, and every
+       later line is paired with the wrong plane.
+     - high
+     - A line whose first beat was taken before the queue reset finishes with zero pointers and takes no slot.
+       The color cache completes it before restarting the flush.
+     - ``fabric_reset``
+   * - S2
+     - After a core reset the partner resumes in mid-plane, and every later plane is split across two slots.
+     - high
+     - The Interface document requires the partner to discard its current and pending planes when
+       ``pointer_fill_link_up`` falls and to restart at beat 0 of the restarted flush's first plane.
+     - ``core_reset`` (reset after beats 0 and 1 of a plane)
+   * - S3
+     - The top's IR-drop run loads the mesh with only its own cells unless the partitions' power is added, so
+       the total drop can exceed 2% with every level passing.
+     - medium
+     - The top's sign-off takes each partition's power from that partition's own run, RAMs included, which is
+       the command's default for a hardened block; the top's configuration does not override it.
+     - top-level IR drop (not yet run)
+   * - S4
+     - One valid bit per entry cannot cover two halves written at different times around a core reset: stale
+       counts come back, or a back-to-back line loses its first half.
+     - medium
+     - One valid bit for each half entry, set by that half's write and read with that half.
+     - ``mask`` (both cases after a core reset in mid-traffic)
+   * - S5
+     - ``mask_out_max`` and ``mask_out_grew`` each have two natural readings, and the wrong one under-allocates
+       fragment storage.
+     - medium
+     - The Interface document defines the max over the merged entry and grew against the baseline, which is
+       count 1 for every pixel under a clear.
+     - ``mask``
