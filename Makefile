@@ -1,0 +1,105 @@
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+LEVELS := mru_slice mru_writeback mru
+THREADS ?= 4
+
+RTL_DIR ?= rtl
+RTL_FILES := $(wildcard $(RTL_DIR)/*.sv)
+SDC_mru_slice ?= constraints/mru_slice.sdc
+SDC_mru_writeback ?= constraints/mru_writeback.sdc
+SDC_mru ?= constraints/mru.sdc
+CLOCKS_mru_slice := core_clk fabric_clk
+CLOCKS_mru_writeback := core_clk
+CLOCKS_mru := core_clk fabric_clk
+
+# The platform's list, flops and clock gates held to RVT, and DFFHQx4, which has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
+  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+
+include tools/tools.mk
+include flow/floorplan.mk
+export FLOW_HOME
+OPENROAD ?= openroad -no_init -exit
+
+results = $(BUILD)/$(1)/place/results/asap7/$(1)/base
+logs = $(BUILD)/$(1)/place/logs/asap7/$(1)/base
+
+.PHONY: FORCE all synth place picture ci-flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) report-$(level))
+all: place
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# SYNTHESIS
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
+
+# LAYOUT THROUGH PLACEMENT
+# The synthesized netlist and the flow SDC stand in for the flow's own synthesis step. Each saved
+# database also gets a DEF and a netlist, because the open tools cannot read the database.
+# $(1) level
+define netlist_rule
+$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1))
+	mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/synth/$(1).v $$@
+	cp $(SDC_$(1)) $$(@D)/1_2_yosys.sdc
+	rm -f $$(@D)/1_synth.odb
+endef
+
+# The flow's own Makefile knows which stages are out of date, but not the hooks: FROM=STAGE (such as
+# 3_3_place_gp) starts again at that stage.
+# $(1) level, $(2) stage
+define stage_rule
+$(call results,$(1))/$(2).odb: $(call results,$(1))/1_2_yosys.v FORCE
+	$(if $(FROM),rm -f $(call results,$(1))/$(FROM).odb)
+	$(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/place \
+	  SDC_FILE=$(abspath $(SDC_$(1))) -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc $$@
+	if [ $$@ -nt $$(@:.odb=.def) ]; then \
+	  ODB_FILE=$$@ DEF_FILE=$$(@:.odb=.def) VERILOG_FILE=$$(@:.odb=.v) $(LAYOUT) scripts/write_views.tcl; fi
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_3_place_gp 3_place,$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(call results,$(level))/2_floorplan.odb))
+
+# PARTITION VIEWS
+# The top is placed against LEF and Liberty views of the placed partitions.
+PARTITIONS := mru_slice mru_writeback
+$(foreach level,$(PARTITIONS),$(eval $(BUILD)/$(level)/place/$(level).lef: $(call results,$(level))/3_place.odb ; \
+  LEVEL=$(level) LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$$< SDC_FILE=$(abspath $(SDC_$(level))) \
+  LEF_FILE=$$@ LIB_FILE=$$(@:.lef=.lib) $(LAYOUT) scripts/write_abstract.tcl))
+$(call results,mru)/1_2_yosys.v: | $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place/$(level).lef)
+
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/$(level).def))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/$(level).def: $(call results,$(level))/3_place.odb ; \
+  cp $(call results,$(level))/3_place.def $$@))
+
+# CHECKS
+# Floorplan and scan targets on the placed DEF, then the constraints, macros and supplies on the
+# placed database.
+PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place/$(level).lef)
+$(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/place/$(level).def ; \
+  LEVEL=$(level) DEF_FILE=$$< CONFIG_FILE=flow/$(level)/config.mk EXTRA_LEFS="$(PARTITION_LEFS)" \
+  $(OPENROAD) scripts/check_layout.tcl))
+
+# TIMING AND CELLS AFTER PLACEMENT
+# At the slow corner with the flow SDC, read afresh so that the scan ports find their chains' clocks.
+$(foreach level,$(LEVELS),$(eval report-$(level): $(BUILD)/$(level)/place/$(level).def ; \
+  LIB_FILES="$(SLOW_LIBS) $(if $(filter mru,$(level)),$(PARTITION_LEFS:.lef=.lib))" \
+  ODB_FILE=$(call results,$(level))/3_place.odb SDC_FILE=$(abspath $(SDC_$(level))) \
+  REPORT_FILE=$(BUILD)/$(level)/place/timing.rpt $(LAYOUT) scripts/report_placed.tcl | tail -1))
+
+# PICTURES
+picture: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).png)
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/$(level).png: $(BUILD)/$(level)/place/$(level).def ; \
+  QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ EXTRA_LEFS="$(PARTITION_LEFS)" \
+  $(OPENROAD) -gui scripts/picture.tcl))
+
+# CI
+# Synthesis and the slice through placement, its checks, then the netlist against the RTL. Placement
+# goes on to legal rows, which the keep-out check needs, for half a minute more.
+$(eval $(call equivalence_rule,mru_slice,$(call results,mru_slice)/3_place.odb))
+
+ci-flow: $(call results,mru_slice)/3_place.odb
+	LEVEL=mru_slice DEF_FILE=$(<:.odb=.def) CONFIG_FILE=flow/mru_slice/config.mk $(OPENROAD) scripts/check_layout.tcl
+	LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$< SDC_FILE=$(abspath $(SDC_mru_slice)) $(LAYOUT) scripts/check_constraints.tcl
+	$(MAKE) --no-print-directory $(BUILD)/mru_slice/equivalence/pass

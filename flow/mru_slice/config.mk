@@ -1,0 +1,42 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(FLOW_DIR)/floorplan.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = mru_slice
+export DESIGN_NICKNAME = mru_slice
+
+# LIBRARIES
+# RVT first, so flops, clock buffers, ties and fill stay RVT. Repair may use LVT and SLVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# FLOORPLAN
+export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(SLICE_CORE_RIGHT) $(SLICE_CORE_TOP)
+export FOOTPRINT_TCL = $(FLOW_DIR)/mru_slice/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/mru_slice/macros.tcl
+export MACRO_PLACE_HALO = $(RAM_HALO) $(RAM_HALO)
+export MACRO_ROWS_HALO_X = $(RAM_HALO)
+export MACRO_ROWS_HALO_Y = $(RAM_HALO)
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_FIRST = 0
+export SCAN_CHAINS = 7
+
+# PLACEMENT
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.6
+export DONT_BUFFER_PORTS = 1
+export RAM_WHITESPACE = 3
+# Buffers from the placer's early repair passes, made while cells are still spread, are dropped.
+# Kept, they added 16% of cell area (slew repair on nets that were long only then).
+export GPL_KEEP_OVERFLOW = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/whitespace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_REPORT_METRICS = 1

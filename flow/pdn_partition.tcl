@@ -1,0 +1,31 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails, M5 and M6 straps. The M6 straps are the partition's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# RAMS
+# The RAMs' supply pins are M4 stripes across their width. The core's M5 straps pass over them and
+# drop onto every stripe they cross.
+set ram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ram_masters [[$inst getMaster] getName]
+  }
+}
+if {[llength $ram_masters] > 0} {
+  define_pdn_grid -name rams -voltage_domains CORE -macro -cells [lsort -unique $ram_masters] \
+    -halo [list $::env(RAM_HALO) $::env(RAM_HALO) $::env(RAM_HALO) $::env(RAM_HALO)]
+  add_pdn_connect -grid rams -layers {M4 M5}
+}

@@ -1,0 +1,23 @@
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef_dir/fakeregfile_128x64.lef
+foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Cells, macros and pins over the upper supply straps, without the rails.
+gui::set_display_controls "Layers/*" visible false
+foreach layer {M5 M6 M7 M8 M9} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Instances/Physical/*" visible false
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+# The longer side gets 480 pixels.
+set width [expr {int(480.0 * min(1.0, double([$die dx]) / [$die dy]))}]
+save_image -area $area -width $width $::env(IMAGE_FILE)
+exit
