@@ -17,6 +17,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 
 include tools/tools.mk
+include tools/checks.mk
+include checks/checks.mk
 include flow/floorplan.mk
 export FLOW_HOME
 OPENROAD ?= openroad -no_init -exit

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import shutil
+import sys
+
+
+# RTL copy in which the ingress's waiting flag keeps no reset
+def reset(args):
+    args.output.mkdir(parents=True, exist_ok=True)
+    for path in args.rtl.glob("*.sv"):
+        shutil.copy(path, args.output / path.name)
+    target = args.output / "mru_ingress.sv"
+    text = target.read_text()
+    line = "      waiting <= 1'b0;\n"
+    if text.count(line) != 1:
+        sys.exit(f"bad input: {line.strip()!r} is not found once in {target}")
+    target.write_text(text.replace(line, ""))
+    print(f"bad input: {target} without the reset of waiting")
+
+
+# Netlist copy in which one scan flop halfway down the file has its scan input cut (si) or its
+# scan enable tied low (se)
+def scan(args):
+    text = args.netlist.read_text()
+    flops = list(re.finditer(r"^\s*SDF[HL]x\d+_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", text, re.M | re.S))
+    if not flops:
+        sys.exit(f"bad input: no scan flops in {args.netlist}")
+    flop = flops[len(flops) // 2]
+    pin = args.pin.upper()
+    body, count = re.subn(rf"\.{pin}\([^)]*\)", f".{pin}(1'b0)", flop.group(2))
+    if count != 1:
+        sys.exit(f"bad input: {flop.group(1)} has no {pin} pin")
+    args.output.write_text(text[:flop.start(2)] + body + text[flop.end(2):])
+    print(f"bad input: {args.output} with {pin} of {flop.group(1)} tied low")
+
+
+# DEF copy with every third cell made SLVT and one hold buffer added for every five cells
+def cells(args):
+    text = args.def_file.read_text()
+    match = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not match:
+        sys.exit(f"bad input: no COMPONENTS in {args.def_file}")
+    entries = match.group(2).split(";")
+    swapped = 0
+    for index, entry in enumerate(entries):
+        if index % 3 == 0 and re.search(r"_ASAP7_75t_(R|L)\b", entry) and not re.search(
+                r"(TAPCELL|FILLER|DECAP)\w*_ASAP7", entry):
+            entries[index] = re.sub(r"_ASAP7_75t_(R|L)\b", "_ASAP7_75t_SL", entry, count=1)
+            swapped += 1
+    added = int(match.group(1)) // 5
+    location = re.search(r"\+ PLACED \( -?\d+ -?\d+ \) \w+", match.group(2)).group(0)
+    components = ";".join(entries) + "".join(
+        f"    - hold{index} HB4xp67_ASAP7_75t_R {location} ;\n" for index in range(1, added + 1))
+    count = int(match.group(1)) + added
+    args.output.write_text(text[:match.start()] + f"COMPONENTS {count} ;\n" + components + text[match.end(2):])
+    print(f"bad input: {args.output} with {swapped} cells made SLVT and {added} hold buffers added")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(required=True)
+    command = commands.add_parser("reset")
+    command.add_argument("rtl", type=pathlib.Path)
+    command.add_argument("output", type=pathlib.Path)
+    command.set_defaults(run=reset)
+    command = commands.add_parser("scan")
+    command.add_argument("netlist", type=pathlib.Path)
+    command.add_argument("output", type=pathlib.Path)
+    command.add_argument("--pin", choices=["si", "se"], required=True)
+    command.set_defaults(run=scan)
+    command = commands.add_parser("cells")
+    command.add_argument("def_file", type=pathlib.Path)
+    command.add_argument("output", type=pathlib.Path)
+    command.set_defaults(run=cells)
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()

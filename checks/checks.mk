@@ -1,0 +1,139 @@
+CHECKS := $(BUILD)/checks
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_LEVELS := mru_slice mru_writeback mru
+CHECK_WORK ?= place
+CHECK_STAGE ?= 3_place
+check_results = $(BUILD)/$(1)/$(CHECK_WORK)/results/asap7/$(1)/base
+CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECK_KIT)/lef/fakeregfile_128x64.lef
+# The scripts leave no byte code in the work tree.
+CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
+CHECK_PARTITION_LEFS ?= $(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)/place/$(level).lef)
+
+.PHONY: checks check-reset-rtl check-reset-synth check-reset-bad check-scan check-scan-bad-si \
+  check-scan-bad-se check-cells check-cells-bad report-late \
+  $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-cells-$(level) report-late-$(level))
+
+checks: check-reset-rtl check-reset-synth check-scan check-cells report-late
+
+# A file that a check needs and does not find fails it.
+# $(1) check, $(2) files
+check_files = for file in $(2); do [ -f $$file ] || { echo "FAIL $(1): no $$file"; exit 1; }; done
+
+# A bench passes with a PASS line and a clean exit, and anything else fails.
+# $(1) log, $(2) check
+verdict = status=$$?; if [ $$status -eq 0 ] && grep -q '^PASS' $(1); then sed -n 's/^PASS [a-z]*:/PASS $(2):/p' $(1); \
+  else tail -15 $(1) | sed 's/^FAIL [a-z]*:/FAIL $(2):/'; grep -q '^FAIL' $(1) || echo "FAIL $(2): the simulation ended without a verdict, see $(1)"; \
+  exit 1; fi
+
+# CELL MODELS
+$(CHECKS)/cells.v: checks/cell_models.py
+	mkdir -p $(@D)
+	$(CHECK_PYTHON) checks/cell_models.py $(CHECK_KIT)/verilog/stdcell $@
+
+# RESET
+# On the RTL, and on every level's synthesized netlist.
+RESET_RTL = $(abspath $(1)/mru_pkg.sv $(addprefix $(1)/,$(filter-out mru_pkg.sv,$(notdir $(wildcard rtl/*.sv)))))
+RESET_NETLISTS ?= $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/synth/$(level).v)
+RESET_MODELS = $(abspath model/fakeregfile_128x64.v) $(CHECKS)/cells.v $(abspath checks/reset_tb.sv)
+
+# $(1) name, $(2) design files, $(3) simulation
+define reset_commands
+	mkdir -p $(CHECKS)/reset
+	$(call check_files,reset $(1),$(2))
+	printf '%s\n' $(2) $(RESET_MODELS) > $(CHECKS)/reset/$(1).f
+	$(call $(3),reset_tb,$(CHECKS)/reset/$(1).f,$(CHECKS)/reset) > $(CHECKS)/reset/$(1).log 2>&1; \
+	  $(call verdict,$(CHECKS)/reset/$(1).log,reset $(1))
+endef
+
+check-reset-rtl: $(CHECKS)/cells.v
+	$(call reset_commands,rtl,$(call RESET_RTL,rtl),simulate_rtl)
+
+check-reset-synth: $(CHECKS)/cells.v
+	$(call reset_commands,synth,$(abspath rtl/mru_pkg.sv) $(RESET_NETLISTS),simulate_netlist)
+
+check-reset-bad: $(CHECKS)/cells.v
+	$(CHECK_PYTHON) checks/bad_inputs.py reset rtl $(CHECKS)/reset/bad_rtl
+	$(call reset_commands,bad,$(call RESET_RTL,$(CHECKS)/reset/bad_rtl),simulate_rtl)
+
+# SCAN
+# Chains are traced from the stitched netlist, and every chain is shifted through from scan_in[i]
+# to scan_out[i]. The top's chains run through the partitions' netlists.
+scan_netlists_mru_slice = $(call check_results,mru_slice)/$(CHECK_STAGE).v
+scan_netlists_mru_writeback = $(call check_results,mru_writeback)/$(CHECK_STAGE).v
+scan_netlists_mru = $(foreach level,mru mru_slice mru_writeback,$(call check_results,$(level))/$(CHECK_STAGE).v)
+
+# $(1) name, $(2) top, $(3) netlists
+define scan_commands
+	rm -rf $(CHECKS)/scan/$(1) && mkdir -p $(CHECKS)/scan/$(1)
+	$(call check_files,scan $(1),$(3))
+	$(CHECK_PYTHON) checks/scan_chains.py --top $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --clock core_clk --clock fabric_clk \
+	  --bench $(CHECKS)/scan/$(1)/scan_design.svh --list $(CHECKS)/scan/$(1)/chains.json
+	printf '%s\n' $(3) $(abspath model/fakeregfile_128x64.v) $(CHECKS)/cells.v $(abspath checks/scan_tb.sv) \
+	  > $(CHECKS)/scan/$(1)/files.f
+	$(call simulate_netlist,scan_tb,$(CHECKS)/scan/$(1)/files.f,$(CHECKS)/scan/$(1)) \
+	  > $(CHECKS)/scan/$(1)/scan.log 2>&1; $(call verdict,$(CHECKS)/scan/$(1)/scan.log,scan $(1))
+endef
+
+check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+$(foreach level,$(CHECK_LEVELS),check-scan-$(level)): check-scan-%: $(CHECKS)/cells.v
+	$(call scan_commands,$*,$*,$(scan_netlists_$*))
+
+# A slice netlist with one flop's scan input cut, and one with a flop's scan enable tied low
+check-scan-bad-si check-scan-bad-se: check-scan-bad-%: $(CHECKS)/cells.v
+	mkdir -p $(CHECKS)/scan/bad
+	$(CHECK_PYTHON) checks/bad_inputs.py scan --pin $* $(scan_netlists_mru_slice) $(CHECKS)/scan/bad/mru_slice_$*.v
+	$(call scan_commands,bad_$*,mru_slice,$(CHECKS)/scan/bad/mru_slice_$*.v)
+
+# SLVT AND HOLD BUFFERS
+check_def = $(BUILD)/$(1)/$(CHECK_WORK)/$(1).def
+
+# $(1) level, $(2) DEF, $(3) LEF views of the partitions
+cells_command = $(CHECK_PYTHON) checks/cell_mix.py --level $(1) --def $(2) $(foreach lef,$(CHECK_LEFS) $(3),--lef $(lef))
+
+check-cells: $(foreach level,$(CHECK_LEVELS),check-cells-$(level))
+check-cells-mru_slice check-cells-mru_writeback: check-cells-%:
+	$(call cells_command,$*,$(call check_def,$*))
+check-cells-mru:
+	$(call cells_command,mru,$(call check_def,mru),$(CHECK_PARTITION_LEFS))
+
+check-cells-bad:
+	mkdir -p $(CHECKS)/cells
+	$(CHECK_PYTHON) checks/bad_inputs.py cells $(call check_def,mru_slice) $(CHECKS)/cells/mru_slice_bad.def
+	$(call cells_command,mru_slice,$(CHECKS)/cells/mru_slice_bad.def)
+
+# LATE CHANGE REPORT
+# Slew on data nets and hold endpoints, in each mode at the slow and the fast corner. It reports
+# and judges nothing, but fails when a run cannot finish.
+CHECK_FAST_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz) \
+  $(CHECK_KIT)/lib/NLDM/fakeregfile_128x64.lib
+CHECK_LIBS_ss = $(SLOW_LIBS)
+CHECK_LIBS_ff = $(CHECK_FAST_LIBS)
+
+# Timing views of the placed partitions, for the top
+CHECK_VIEWS_ss ?= $(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)/place/$(level).lib)
+CHECK_VIEWS_ff ?= $(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)/final/$(level)_fast.lib)
+
+# $(1) level, $(2) mode, $(3) corner
+late_run = ( run=$(CHECKS)/late/$(1)_$(2)_$(3); LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+  ODB_FILE=$(call check_results,$(1))/$(CHECK_STAGE).odb SDC_FILE=$(abspath constraints/$(1)_$(2).sdc) \
+  SPEF_FILE=$(CHECK_SPEF_$(1)_$(3)) LIB_FILES="$(CHECK_LIBS_$(3)) $(if $(filter mru,$(1)),$(CHECK_VIEWS_$(3)))" \
+  FLOW_HOME=$(FLOW_HOME) REPORT_FILE=$$run.rpt $(LAYOUT) checks/late_change.tcl > $$run.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL) ' $$run.log; [ $$status -eq 0 ] && grep -q '^PASS ' $$run.log \
+  || { grep -q '^FAIL ' $$run.log || echo "FAIL late change $(1) $(2) $(3): the run stopped, see $$run.log"; false; } )
+
+late_runs = $(foreach mode,func shift,$(foreach corner,ss ff,$(1)_$(mode)_$(corner)))
+
+report-late: $(foreach level,$(CHECK_LEVELS),report-late-$(level))
+$(foreach level,$(CHECK_LEVELS),report-late-$(level)): report-late-%:
+	mkdir -p $(CHECKS)/late && rm -f $(foreach run,$(call late_runs,$*),$(CHECKS)/late/$(run).*)
+	failed=0; $(foreach mode,func shift,$(foreach corner,ss ff,$(call late_run,$*,$(mode),$(corner)) || failed=1;)) \
+	  for run in $(call late_runs,$*); do [ ! -f $(CHECKS)/late/$$run.rpt ] || cat $(CHECKS)/late/$$run.rpt; done \
+	  > $(CHECKS)/late/$*.rpt; exit $$failed
