@@ -1,0 +1,21 @@
+source /opt/signoff/sdc.tcl
+
+# CORE CLOCK
+set core [at_mean_arrival core_clk]
+
+# Slice outputs, from the slices' output registers across the channel
+set_input_delay {*}$core -max 230 [get_ports slice_*]
+set_input_delay {*}$core -min 0 [get_ports slice_*]
+
+# Tag and reset, from the top's ingress through the middle channel
+set tag_inputs [get_ports {tag_* core_reset}]
+set_input_delay {*}$core -max 350 $tag_inputs
+set_input_delay {*}$core -min 0 $tag_inputs
+
+# Output streams, to the top's output buffers
+set stream_outputs [get_ports {color_out_* pointer_out_* mask_out_*}]
+set_output_delay {*}$core -max 500 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# SCAN
+constrain_scan_ports core_clk $core 420

@@ -1,0 +1,66 @@
+include = "signoff/mru.limits.toml"
+design = "designs/mru.json"
+
+[files]
+synth = "build/mru/synth/mru.v"
+def = "build/mru/place/mru.def"
+gds = "build/mru/final/mru.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mru_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["model/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "mru_slice"
+lef = "build/mru_slice/final/mru_slice.lef"
+gds = "build/mru_slice/final/mru_slice.gds"
+lib = { slow = "build/mru_slice/final/mru_slice_slow.lib", typical = "build/mru_slice/final/mru_slice_typical.lib", fast = "build/mru_slice/final/mru_slice_fast.lib" }
+
+[[macro]]
+name = "mru_writeback"
+lef = "build/mru_writeback/final/mru_writeback.lef"
+gds = "build/mru_writeback/final/mru_writeback.gds"
+lib = { slow = "build/mru_writeback/final/mru_writeback_slow.lib", typical = "build/mru_writeback/final/mru_writeback_typical.lib", fast = "build/mru_writeback/final/mru_writeback_fast.lib" }
+
+# PORT BUDGETS
+# The scan ports carry no functional data, and get the color input's budget in functional mode.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "the raw resets are asynchronous pins, each taken by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_side.write_gray", "u_queue_reader.read_gray"]
+gated_by = ["u_fill_side.queue_reset", "u_queue_reader.queue_reset"]
+reason = "Gray-coded queue pointers, one bit changing per slot, cleared with the queue in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.reset", "u_fabric_reset_sync.reset", "u_fill_side.queue_reset", "u_queue_reader.queue_reset"]
+reason = "each domain's synchronized reset and queue reset, held for at least four cycles of both clocks"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
