@@ -66,37 +66,22 @@ module mru_fill_side
     end
   end
 
-  // FILL BEATS
-  logic                 fill_accept;
-  logic [1:0]           fill_beat;
-  logic [SLOT_BITS-1:0] fill_slot;
-  logic                 fill_data_clk;
-
-  assign fill_accept = pointer_fill_valid & pointer_fill_link_up;
+  // FILL LINK REGISTERS
+  // Beats are registered before any decode, because the 400 ps input budget leaves too little
+  // for the slot and beat counters.
+  logic fill_valid;
+  logic fill_data_clk;
 
   always_ff @(posedge fabric_clk) begin
-    if (queue_reset) begin
-      fill_write <= 1'b0;
-      fill_beat <= 2'd0;
-      fill_slot <= '0;
-    end else begin
-      fill_write <= fill_accept;
-      if (fill_accept) begin
-        fill_beat <= fill_beat + 1'b1;
-      end
-      if (fill_accept && fill_beat == 2'd3) begin
-        fill_slot <= fill_slot + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge fabric_clk) begin
-    fill_address <= {fill_slot, fill_beat};
+    if (queue_reset)
+      fill_valid <= 1'b0;
+    else
+      fill_valid <= pointer_fill_valid & pointer_fill_link_up;
   end
 
   mru_clock_gate u_fill_data_gate (
     .clk       (fabric_clk),
-    .enable    (fill_accept),
+    .enable    (pointer_fill_valid),
     .scan_en   (scan_en),
     .gated_clk (fill_data_clk)
   );
@@ -105,10 +90,27 @@ module mru_fill_side
     fill_data <= pointer_fill_data;
   end
 
+  // SLOT AND BEAT
+  logic [1:0]           fill_beat;
+  logic [SLOT_BITS-1:0] fill_slot;
+
+  always_ff @(posedge fabric_clk) begin
+    if (queue_reset) begin
+      fill_beat <= 2'd0;
+      fill_slot <= '0;
+    end else if (fill_valid) begin
+      fill_beat <= fill_beat + 1'b1;
+      if (fill_beat == 2'd3)
+        fill_slot <= fill_slot + 1'b1;
+    end
+  end
+
+  assign fill_write = fill_valid;
+  assign fill_address = {fill_slot, fill_beat};
+
   // WRITE POINTER
   // The slices register a fill beat and write it at the next edge. The pointer moves one edge after
   // that write, so the core side never sees a plane before its last word is in every RAM.
-  logic               plane_sent;       // last beat of a plane on the fill outputs
   logic               plane_in_slices;  // in the slices' fill registers
   logic               plane_in_rams;
   logic [SLOT_BITS:0] write_pointer;
@@ -118,14 +120,12 @@ module mru_fill_side
 
   always_ff @(posedge fabric_clk) begin
     if (queue_reset) begin
-      plane_sent <= 1'b0;
       plane_in_slices <= 1'b0;
       plane_in_rams <= 1'b0;
       write_pointer <= '0;
       write_gray <= '0;
     end else begin
-      plane_sent <= fill_accept && fill_beat == 2'd3;
-      plane_in_slices <= plane_sent;
+      plane_in_slices <= fill_valid && fill_beat == 2'd3;
       plane_in_rams <= plane_in_slices;
       if (plane_in_rams) begin
         write_pointer <= write_pointer_next;
