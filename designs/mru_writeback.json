@@ -45,14 +45,17 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=config",
       "+test=order",
       "+test=credits",
       "+test=mask",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=both_resets"
-    ]
+      "+test=both_resets",
+      "+test=random_resets +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/mru_model.sv",

@@ -265,8 +265,8 @@ input beat b. Planes are paired with lines by position alone.
 
 A fill beat is taken in every ``fabric_clk`` cycle in which ``pointer_fill_valid`` and
 ``pointer_fill_link_up`` are both high. Beats are ignored while ``pointer_fill_link_up`` is low. The link
-partner holds its credit count at zero while ``pointer_fill_link_up`` is low and sets it to 32 in the cycle
-after it sees it high. It starts a plane only with a credit in hand, and uses one credit a plane.
+partner holds its credit count at zero while ``pointer_fill_link_up`` is low and sets it to 32 as soon as it
+sees it high. A beat may go in the first cycle that ``pointer_fill_link_up`` is high. The partner starts a plane only with a credit in hand, and uses one credit a plane.
 ``pointer_fill_credit`` returns one credit for each slot that a line frees after it has read its last pointer
 word.
 
@@ -295,8 +295,10 @@ Resets
      - The pointer queue is emptied and a partly filled plane is dropped. A line whose first beat was taken
        before the queue reset reached the core side finishes with every pointer of the beats that start from
        then on taken as zero, including a first beat still waiting for its plane; such a line takes no queue
-       slot. Its outputs and credits are otherwise normal, so the output streams stay whole. While the queue is in
-       reset, ``color_in_ready`` is low at line boundaries, and lines taken after it wait for new planes.
+       slot. Its outputs and credits are otherwise normal, so the output streams stay whole. The queue reset
+       reaches the core side within 8 core cycles of the pin falling, so a line whose first beat is taken in
+       that window may finish either way. While the queue is in reset, ``color_in_ready`` is low at line
+       boundaries, and lines taken after it wait for new planes.
    * - both
      - Everything is cleared, as at power-on.
 
@@ -307,8 +309,8 @@ cycles after ``core_rst_n`` rises. ``pointer_fill_link_up`` is low while the que
 domain. A beat offered in the first cycle that ``color_in_ready`` is high, and a fill beat sent in the first
 cycle that ``pointer_fill_link_up`` is high, are taken.
 
-After a fabric reset alone, the color cache completes a line whose first beat was taken before it restarts the
-flush. After a core reset the unit has dropped the line, and the cache restarts at once. The chip restarts
+After a fabric reset alone, the color cache completes a line whose first beat was taken, and restarts the flush
+once ``pointer_fill_link_up`` has fallen and risen again. After a core reset the unit has dropped the line, and the cache restarts at once. The chip restarts
 both caches' flushes together after any reset, and the downstream of the three output streams is reset with
 ``core_rst_n``.
 
