@@ -5,13 +5,17 @@ POPPY ?= poppy
 FLOW_HOME ?= /opt/orfs/flow
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
-  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+# $(1) SS, TT or FF. The RAM has a typical view only.
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(ASAP7_LIB)/fakeregfile_128x64.lib
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 
 # SYNTHESIS
 # $(1) level
@@ -29,8 +33,10 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
 # LAYOUT
 # The flow's own Makefile drives the router, one stage a step; LAYOUT runs a script of ours on its
 # databases, which only the router reads.
+# The router's tree builder spends skew on slack unless -max_skew bounds it. 30 ps is the sign-off's
+# limit on port registers against the mean arrival.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-  OR_SEED=1 DONT_USE_CELLS="$(DONT_USE_CELLS)"
+  OR_SEED=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" CTS_BOUND_ARGS="-max_skew 30"
 LAYOUT = $(LAYPNR) -no_init -threads $(THREADS) -exit
 
 # EQUIVALENCE
