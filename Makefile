@@ -1,3 +1,4 @@
+.DEFAULT_GOAL := all
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 LEVELS := mru_slice mru_writeback mru
@@ -19,15 +20,24 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
 include tools/tools.mk
 include tools/checks.mk
 include checks/checks.mk
+include checks/flat.mk
 include flow/floorplan.mk
 export FLOW_HOME
 OPENROAD ?= openroad -no_init -exit
 
 results = $(BUILD)/$(1)/place/results/asap7/$(1)/base
 logs = $(BUILD)/$(1)/place/logs/asap7/$(1)/base
+final = $(BUILD)/$(1)/final
 
-.PHONY: FORCE all synth place picture ci-flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) report-$(level))
-all: place
+# The hooks after the clock tree read the flow SDC again, which the flow no longer names by then, so
+# it comes twice.
+orfs = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/place \
+  SDC_FILE=$(abspath $(SDC_$(1))) BLOCK_SDC=$(abspath $(SDC_$(1))) \
+  -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+
+.PHONY: FORCE all synth place picture picture-final ci-flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) report-$(level)) \
+  $(foreach level,mru_slice mru_writeback,cts-$(level) groute-$(level) route-$(level) gds-$(level) views-$(level) report-final-$(level))
+all: place $(foreach level,mru_slice mru_writeback,views-$(level))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
@@ -53,8 +63,7 @@ endef
 define stage_rule
 $(call results,$(1))/$(2).odb: $(call results,$(1))/1_2_yosys.v FORCE
 	$(if $(FROM),rm -f $(call results,$(1))/$(FROM).odb)
-	$(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/place \
-	  SDC_FILE=$(abspath $(SDC_$(1))) -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc $$@
+	$(call orfs,$(1)) $$@
 	if [ $$@ -nt $$(@:.odb=.def) ]; then \
 	  ODB_FILE=$$@ DEF_FILE=$$(@:.odb=.def) VERILOG_FILE=$$(@:.odb=.v) $(LAYOUT) scripts/write_views.tcl; fi
 endef
@@ -75,6 +84,55 @@ $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/$(level
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/$(level).def: $(call results,$(level))/3_place.odb ; \
   cp $(call results,$(level))/3_place.def $$@))
 
+# CLOCK TREE, ROUTING AND FINISHING
+# The partitions go on from their placement, one stage a step, and FROM works as above. The final
+# stage leaves the DEF, the netlist, the parasitics and the GDS in final/.
+$(foreach level,$(PARTITIONS),$(foreach stage,4_cts 5_1_grt 5_route,$(eval $(call stage_rule,$(level),$(stage)))))
+
+# $(1) level
+define final_rule
+$(call final,$(1))/$(1).def: $(call results,$(1))/5_route.odb
+	$(call orfs,$(1)) $(call logs,$(1))/6_report.log $(call results,$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp $(call results,$(1))/6_final.gds $$(@D)/$(1).gds
+	cp $(call results,$(1))/6_final.v $$(@D)/$(1).v
+	cp $(call results,$(1))/6_final.spef $$(@D)/$(1).spef
+	cp $(call results,$(1))/6_final.def $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call final_rule,$(level))))
+
+$(foreach level,$(PARTITIONS),$(eval cts-$(level): $(call results,$(level))/4_cts.odb))
+$(foreach level,$(PARTITIONS),$(eval groute-$(level): $(call results,$(level))/5_1_grt.odb))
+$(foreach level,$(PARTITIONS),$(eval route-$(level): $(call results,$(level))/5_route.odb))
+$(foreach level,$(PARTITIONS),$(eval gds-$(level): $(call final,$(level))/$(level).def))
+
+# VIEWS FOR THE TOP
+# An abstract LEF, and a Liberty model for each of the sign-off's corners, each written in a session of
+# its own: with several corners loaded, every model gets the slow clock-to-output. The flow SDC has no
+# driving cell, which the model would count into every arc.
+$(foreach level,$(PARTITIONS),$(eval $(call final,$(level))/$(level).lef: $(call final,$(level))/$(level).def ; \
+  ODB_FILE=$(call results,$(level))/6_final.odb LEF_FILE=$$@ $(LAYOUT) scripts/write_lef.tcl))
+
+# $(1) level, $(2) corner, $(3) its libraries
+define timing_view_rule
+$(call final,$(1))/$(1)_$(2).lib: $(call final,$(1))/$(1).def
+	LEVEL=$(1) LIB_FILES="$(3)" ODB_FILE=$(call results,$(1))/6_final.odb SPEF_FILE=$(call final,$(1))/$(1).spef \
+	  SDC_FILE=$(abspath $(SDC_$(1))) LIB_FILE=$$@ $(LAYOUT) scripts/write_timing_view.tcl
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call timing_view_rule,$(level),slow,$(SLOW_LIBS))))
+$(foreach level,$(PARTITIONS),$(eval $(call timing_view_rule,$(level),typical,$(TYPICAL_LIBS))))
+$(foreach level,$(PARTITIONS),$(eval $(call timing_view_rule,$(level),fast,$(FAST_LIBS))))
+$(foreach level,$(PARTITIONS),$(eval views-$(level): $(call final,$(level))/$(level).lef \
+  $(foreach corner,slow typical fast,$(call final,$(level))/$(level)_$(corner).lib)))
+
+# TIMING AND CELLS AFTER ROUTING
+# At both corners, each in a session of its own, from the extracted parasitics.
+$(foreach level,$(PARTITIONS),$(eval report-final-$(level): $(call final,$(level))/$(level).def ; \
+  $(foreach corner,slow fast,LIB_FILES="$(if $(filter slow,$(corner)),$(SLOW_LIBS),$(FAST_LIBS))" CORNER=$(corner) \
+    ODB_FILE=$(call results,$(level))/6_final.odb SPEF_FILE=$(call final,$(level))/$(level).spef \
+    SDC_FILE=$(abspath $(SDC_$(level))) REPORT_FILE=$(call final,$(level))/timing_$(corner).rpt \
+    $(LAYOUT) scripts/report_routed.tcl | tail -1 ;)))
+
 # CHECKS
 # Floorplan and scan targets on the placed DEF, then the constraints, macros and supplies on the
 # placed database.
@@ -92,9 +150,12 @@ $(foreach level,$(LEVELS),$(eval report-$(level): $(BUILD)/$(level)/place/$(leve
 
 # PICTURES
 picture: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).png)
+picture-final: $(foreach level,$(PARTITIONS),$(call final,$(level))/$(level).png)
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/$(level).png: $(BUILD)/$(level)/place/$(level).def ; \
   QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ EXTRA_LEFS="$(PARTITION_LEFS)" \
   $(OPENROAD) -gui scripts/picture.tcl))
+$(foreach level,$(PARTITIONS),$(eval $(call final,$(level))/$(level).png: $(call final,$(level))/$(level).def ; \
+  QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ $(OPENROAD) -gui scripts/picture.tcl))
 
 # CI
 # Synthesis and the slice through placement, its checks, then the netlist against the RTL. Placement
@@ -105,3 +166,8 @@ ci-flow: $(call results,mru_slice)/3_place.odb
 	LEVEL=mru_slice DEF_FILE=$(<:.odb=.def) CONFIG_FILE=flow/mru_slice/config.mk $(OPENROAD) scripts/check_layout.tcl
 	LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$< SDC_FILE=$(abspath $(SDC_mru_slice)) $(LAYOUT) scripts/check_constraints.tcl
 	$(MAKE) --no-print-directory $(BUILD)/mru_slice/equivalence/pass
+
+# CI
+.PHONY: ci
+ci:
+	scripts/ci.sh

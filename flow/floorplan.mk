@@ -14,26 +14,26 @@ export SLICE_CORE_TOP = 51.3
 export SLICE_RAM_X = 30.24
 
 # STACK
-# Slices are 56.064 um apart (146 slots), leaving 4.224 um channels. The writeback runs 36.096 um
-# (94 slots) past the south end of the stack.
+# Slices are 56.064 um apart (146 slots), leaving 4.224 um channels. The writeback runs 71.424 um
+# (186 slots) past the south end of the stack, where its two mask RAMs stand one above the other.
 export SLICE_PITCH = 56.064
-export WRITEBACK_EXTENSION = 36.096
+export WRITEBACK_EXTENSION = 71.424
 
 # WRITEBACK
-# 944 rows by 440 sites.
-export WRITEBACK_WIDTH = 25.92
-export WRITEBACK_HEIGHT = 256.128
-export WRITEBACK_CORE_RIGHT = 24.84
-export WRITEBACK_CORE_TOP = 255.42
+# 1075 rows by 312 sites.
+export WRITEBACK_WIDTH = 19.008
+export WRITEBACK_HEIGHT = 291.456
+export WRITEBACK_CORE_RIGHT = 17.928
+export WRITEBACK_CORE_TOP = 290.79
 
 # TOP
 # A west strip of 9.984 um for the ingress, the input buffers and the fill side, the writeback
-# 3.072 um east of the slices and an east strip of 6.144 um for the output buffers. Every partition
+# 3.072 um east of the slices and an east strip of 13.056 um for the output buffers. Every partition
 # origin is a multiple of 0.384 um.
 export TOP_WIDTH = 148.8
-export TOP_HEIGHT = 262.656
+export TOP_HEIGHT = 297.984
 export TOP_CORE_RIGHT = 147.69
-export TOP_CORE_TOP = 261.9
+export TOP_CORE_TOP = 297.27
 export TOP_SLICE_X = 9.984
 export TOP_WRITEBACK_X = 116.736
 export TOP_WRITEBACK_Y = 1.92

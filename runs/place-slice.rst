@@ -77,3 +77,36 @@ Unchecked
 
 Hold is shown with ideal clocks and means nothing before the tree. Congestion and routing were not
 run.
+
+Slew repaired to 75 ps
+----------------------
+
+From place-slice-4 on, the flow repairs slew with a 25% margin, so that the SDC's A0 limit of 100 ps
+is repaired to B0's 75 ps (R11), and it times a slow and a fast corner. At 75 ps the placement repair
+found 2,774 slew violations and inserted 2,983 buffers, where it had found 1,482 at 100 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slew repaired to
+     - Cells
+     - Cell area (um2)
+     - Utilization
+     - Worst setup (ps)
+   * - place-slice-3
+     - 100 ps
+     - 14,945
+     - 2,411.4
+     - 52.8%
+     - +30.1
+   * - place-slice-4
+     - 75 ps
+     - 16,101
+     - 2,508.0
+     - 54.7%
+     - +35.4
+
+The margin costs 4% of cell area and 1.9 points of utilization, which stays within the check's 3
+points of 52%. The RAM moved 24 nm east in route-slice-8 (see route-slice), and placement gave the same
+figures to within one cell.

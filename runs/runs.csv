@@ -14,3 +14,29 @@ place-top-5,mru,place,0.0,0.0,29.9,,,612.9,6543,75.5
 place-slice-3,mru_slice,place,0.0,0.0,17.5,,,2411.4,14945,52.8
 place-writeback-3,mru_writeback,place,0.0,0.0,17.5,,,1864.0,13263,41.0
 place-top-6,mru,place,0.0,0.0,29.7,,,612.9,6543,75.5
+place-slice-4,mru_slice,place,0.0,0.0,10.0,,,2508.0,16101,54.7
+place-writeback-4,mru_writeback,place,-50.0,-79.6,17.5,,,1879.3,13377,51.2
+cts-slice-1,mru_slice,cts,0.0,0.0,5.6,,,,,
+cts-writeback-1,mru_writeback,cts,0.0,0.0,-44.3,,,,,
+cts-writeback-2,mru_writeback,cts,0.0,0.0,8.5,,,2184.5,16516,57.4
+cts-writeback-2-min25,mru_writeback,cts,0.0,0.0,9.5,,,2004.3,14948,53.8
+route-slice-1,mru_slice,grt,0.0,0.0,6.4,11,,2679.7,17436,58.0
+route-slice-1,mru_slice,route,,,,,349,,,
+route-slice-2,mru_slice,route,,,,,3,,,
+route-slice-3,mru_slice,route,,,,,3,,,
+route-slice-4,mru_slice,route,,,,,3,,,
+route-slice-5,mru_slice,route,,,,,71,,,
+route-slice-6,mru_slice,route,,,,,0,,,
+route-slice-7,mru_slice,route,,,,,3,,,
+route-slice-8,mru_slice,grt,,,,36,,,,
+route-slice-8,mru_slice,route,0.0,0.0,4.2,,0,2698.9,18244,58.4
+route-writeback-1,mru_writeback,grt,0.0,0.0,4.6,0,,2196.8,16739,57.7
+route-writeback-1,mru_writeback,route,,,,,0,,,
+route-writeback-2,mru_writeback,route,,,,,0,,,
+route-writeback-3,mru_writeback,route,,,,,0,,,
+route-writeback-4,mru_writeback,route,,,,,4,,,
+route-writeback-5,mru_writeback,route,,,,,1,,,
+route-writeback-6,mru_writeback,route,,,,,0,,,
+route-writeback-7,mru_writeback,route,,,,,0,,,
+route-writeback-8,mru_writeback,grt,,,,0,,,,
+route-writeback-8,mru_writeback,route,0.0,0.0,9.4,,0,2210.5,16793,58.0

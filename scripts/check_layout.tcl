@@ -12,7 +12,7 @@ set targets {
   }
   mru_writeback {
     utilization 52 top_layer M6 supply_layer M6 chain_max 800 halo RAM_HALO
-    macros {MY R0}
+    macros {MY MY}
     west {^(slice_|tag_|core_|scan_en|scan_in)}
     east {^(color_out_|pointer_out_|mask_out_|scan_out)}
   }
@@ -79,9 +79,13 @@ foreach net [$block getNets] {
 }
 
 # UTILIZATION
+# Fill and decap cells of a routed layout are left out.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
@@ -185,7 +189,7 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Follows a net through buffers and inverters, as port buffers and repair leave them.
+# Follows a net through buffers, hold buffers and inverters, as port buffers and repair leave them.
 proc scan_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -196,7 +200,7 @@ proc scan_sinks {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend sinks $inst
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend sinks {*}[scan_sinks [$output getNet]]

@@ -9,15 +9,22 @@ foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}] {
 }
 read_def $::env(DEF_FILE)
 
-# Cells, macros and pins over the upper supply straps, without the rails.
+# Cells, macros and pins over the upper supply straps, without the rails and the signal wires.
 gui::set_display_controls "Layers/*" visible false
 foreach layer {M5 M6 M7 M8 M9} {
   gui::set_display_controls "Layers/$layer" visible true
 }
+foreach kind {Signal Clock} {
+  gui::set_display_controls "Nets/$kind" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
+# The whole die unless AREA (x0 y0 x1 y1, in microns) names a part. The longer side gets 480 pixels.
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-# The longer side gets 480 pixels.
-set width [expr {int(480.0 * min(1.0, double([$die dx]) / [$die dy]))}]
+if {[info exists ::env(AREA)]} {
+  set area $::env(AREA)
+}
+lassign $area x0 y0 x1 y1
+set width [expr {int(480.0 * min(1.0, double($x1 - $x0) / ($y1 - $y0)))}]
 save_image -area $area -width $width $::env(IMAGE_FILE)
 exit

@@ -57,5 +57,5 @@ place_edge_pins $middle west {M4 M6} [expr {$stack_bottom + $pitch + $slice_heig
 set writeback_scan [lrange [bus_bits scan_out 35] 28 32]
 place_edge_pins [writeback_output_order $writeback_scan] east {M4 M6} \
   [expr {$stack_bottom + $margin}] [expr {$writeback_y + $::env(WRITEBACK_HEIGHT) - $margin}]
-place_edge_pins [writeback_mask_order] east {M6} [expr {$writeback_y + $margin}] [expr {$stack_bottom - $margin}]
+place_edge_pins [writeback_mask_order] east {M4 M6} [expr {$writeback_y + $margin}] [expr {$stack_bottom - $margin}]
 

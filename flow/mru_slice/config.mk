@@ -12,6 +12,11 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
+# The RAM has a typical view only, which stands in at both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # FLOORPLAN
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
@@ -32,6 +37,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.6
 export DONT_BUFFER_PORTS = 1
+# Repair keeps slew under 75 ps against the SDC's 100 ps, B0's limit, so that B0 costs an ECO only
+# a few cells. The same margin holds in the repairs after global routing.
+export SLEW_MARGIN = 25
 export RAM_WHITESPACE = 3
 # Buffers from the placer's early repair passes, made while cells are still spread, are dropped.
 # Kept, they added 16% of cell area (slew repair on nets that were long only then).
@@ -40,3 +48,15 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/whitespace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# A BUFx12 tree, with the RAM clock pins kept out of it and hung back on it ahead of their registers.
+# Timing is repaired in the hook, once the port delays count from the tree. Hold is repaired 5 ps past
+# the SDC's 5 ps of uncertainty, to B0's 10 ps.
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R \
+  -sink_clustering_size 24 $(CTS_BOUND_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export RAM_CLOCK_LEAD = 40
+export HOLD_SLACK_MARGIN = 5

@@ -1,6 +1,7 @@
-# The two mask RAMs stand side by side in the strip's south extension, flush with the west and east
-# core edges, their pins facing each other across the merge logic. 2.16 um is a whole number of rows
-# and of M4 tracks, so their pins sit on tracks.
+# The two mask RAMs stand one above the other in the strip's south extension, against the west core
+# edge, where the strip has no pins. Their pins face east, towards the merge logic and the mask
+# stream's pins. 2.16 um is a whole number of rows and of M4 tracks, so their pins sit on tracks.
+source [file dirname [info script]]/../ram_grid.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set rams {}
@@ -9,15 +10,14 @@ foreach inst [$block getInsts] {
     lappend rams $inst
   }
 }
-# The RAM of the low half (pixels 0 to 31) goes west.
-set rams [lsort -decreasing -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rams]
-set site [ord::dbu_to_microns [[lindex [$block getRows] 0] getSpacing]]
+
+# The RAM of the low half (pixels 0 to 31) goes south.
+set rams [lsort -command {apply {{a b} {string compare [$b getName] [$a getName]}}} $rams]
 set y 2.16
-set west_x [ord::dbu_to_microns [$core xMin]]
-set width [ord::dbu_to_microns [[[lindex $rams 1] getMaster] getWidth]]
-set east_x [expr {floor(([ord::dbu_to_microns [$core xMax]] - $width) / $site) * $site}]
-place_macro -macro_name [[lindex $rams 0] getName] -location [list $west_x $y] -orientation MY
-place_macro -macro_name [[lindex $rams 1] getName] -location [list $east_x $y] -orientation R0
 foreach ram $rams {
+  set x [ram_x_between_tracks [$ram getMaster] [ord::dbu_to_microns [$core xMin]] MY]
+  place_macro -macro_name [$ram getName] -location [list $x $y] -orientation MY
   $ram setPlacementStatus FIRM
+  set height [ord::dbu_to_microns [[$ram getMaster] getHeight]]
+  set y [expr {ceil(($y + $height) / 2.16) * 2.16}]
 }

@@ -36,5 +36,5 @@ place_edge_pins [writeback_output_order [bus_bits scan_out 5]] east {M4 M6} \
   [expr {$extension + $margin}] [expr {$height - $margin}]
 
 # EAST: MASK STREAM
-# Beside the mask RAMs, on M6 only, since the RAMs block M4 there.
-place_edge_pins [writeback_mask_order] east {M6} $margin [expr {$extension - $margin}]
+# Beside the merge logic, across the strip from the mask RAMs.
+place_edge_pins [writeback_mask_order] east {M4 M6} $margin [expr {$extension - $margin}]
