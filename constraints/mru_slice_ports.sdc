@@ -14,7 +14,8 @@ set_input_delay {*}$core -min 0 $control_inputs
 
 # Output register, to the writeback
 set_output_delay {*}$core -max 680 [get_ports out_*]
-set_output_delay {*}$core -min 0 [get_ports out_*]
+# The writeback takes the outputs as held for 25 ps after the clock
+set_output_delay {*}$core -min -25 [get_ports out_*]
 
 # FABRIC CLOCK
 set fabric [at_mean_arrival fabric_clk]

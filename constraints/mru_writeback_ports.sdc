@@ -3,9 +3,11 @@ source /opt/signoff/sdc.tcl
 # CORE CLOCK
 set core [at_mean_arrival core_clk]
 
-# Slice outputs, from the slices' output registers across the channel
+# Slice outputs, from the slices' output registers across the channel. The slices hold their
+# outputs for at least 25 ps after the clock (their -min output delay), which spares the writeback
+# a hold buffer on each of its 2,300 slice inputs.
 set_input_delay {*}$core -max 230 [get_ports slice_*]
-set_input_delay {*}$core -min 0 [get_ports slice_*]
+set_input_delay {*}$core -min 25 [get_ports slice_*]
 
 # Tag and reset, from the top's ingress through the middle channel
 set tag_inputs [get_ports {tag_* core_reset}]

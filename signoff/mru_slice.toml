@@ -3,7 +3,7 @@ design = "designs/mru_slice.json"
 
 [files]
 synth = "build/mru_slice/synth/mru_slice.v"
-def = "build/mru_slice/place/mru_slice.def"
+def = "build/mru_slice/final/mru_slice.def"
 gds = "build/mru_slice/final/mru_slice.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/mru_writeback.json"
 
 [files]
 synth = "build/mru_writeback/synth/mru_writeback.v"
-def = "build/mru_writeback/place/mru_writeback.def"
+def = "build/mru_writeback/final/mru_writeback.def"
 gds = "build/mru_writeback/final/mru_writeback.gds"
 
 [[mode]]
@@ -25,7 +25,7 @@ model = ["model/fakeregfile_128x64.v"]
 [[timing.port]]
 name = ["slice_*"]
 modes = ["func"]
-input_ns = [0.0, 0.230]
+input_ns = [0.025, 0.230]
 
 [[timing.port]]
 name = ["tag_*", "core_reset"]
