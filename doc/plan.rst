@@ -203,3 +203,175 @@ behind the wrapper ``mru_ram_128x64`` with our own behavioural model, which corr
 written on one edge. The kit ships only a typical timing view, so the RAMs get a 10% derate, and every figure
 that rests on them is an estimate. Their inputs need 50 ps of hold at every corner, and their clocks are
 planned early against the registers that feed them.
+
+Sizes
+-----
+
+The first synthesis at full size (run ``synth-1``, slow corner) replaced the plan's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Flops
+     - Cell area (um2)
+   * - ``mru_slice`` (4 lanes)
+     - 24,000
+     - 11,864
+     - 3,640
+     - 1,895
+   * - ``mru_slice`` (2 lanes)
+     - 
+     - 8,795
+     - 3,003
+     - 
+   * - ``mru_writeback``
+     - 19,000
+     - 7,481
+     - 3,116
+     - 1,195
+   * - ``mru`` (own logic)
+     - 10,000
+     - 1,239
+     - 456
+     - 190
+
+With 4 lanes the slice is nearer 24,000 cells than with 2, so the lane count stays at 4 and resolve keeps one
+line every 4 cycles. The unit comes to about 56,000 placed cells, less than half the estimate of 125,000, because
+the datapath needs fewer cells than planned. We add no logic to reach the estimate. The top's own cells are
+mostly the one buffer that every port gets (4,977 of 6,543 placed cells).
+
+Floorplan
+---------
+
+Utilization is counted as sign-off counts it, with cells, taps and macros over the core. A partition's placed cell
+area is taken as its synthesized area plus 0.073 um2 a flop for the scan swap, 5% for repair and one ``BUFx2``
+a port.
+
+- Slice: 2,353 um2 of cells and 281 um2 of RAM give a 5,114 um2 core at 52%. At about 2:1 that is 188 rows by
+  1,880 sites, a 101.52 x 50.76 um core, and a 103.68 x 51.84 um die. The RAM stands against the north edge
+  at x = 30.24 um, unflipped, with its pins facing west into the decode logic and clear of both pin edges. The
+  fill port enters on the north edge just west of the RAM. Inputs are on the west edge and outputs on the east,
+  on M4 and M6, together with the scan ports on the west edge.
+- Stack: slices are placed 56.064 um apart, which leaves channels of 4.224 um. All partition origins are
+  multiples of 0.384 um, so facing pins fall on the same tracks.
+- Writeback: a strip on the east side of the stack, 3.072 um away, whose west pins for quarter k lie level with
+  slice k's east pins. Its die is 19.008 x 291.456 um with a 16.848 um wide core. The strip runs 71.424 um past
+  the south end of the stack, where the two mask RAMs stand one above the other against its west edge, turned
+  so that their pins face east into the merge logic and the mask pins. Side by side, as first planned, the two
+  RAMs set the strip's width at 23.76 um of core and left it at 41% utilization, so we stacked them to reach
+  52%. The RAMs still stand clear of every pin edge that faces a slice (review case R10).
+- Top: 148.8 x 297.984 um. A 9.984 um west strip holds the ingress, the input buffers and the fill side, then
+  come the stack, the channel, the writeback and a 13.056 um east strip for the output buffers. A 4.608 um
+  margin above slice 0 carries its fill port. South of the stack, beside the writeback's extension, about
+  104 x 71 um is left for the top's own logic and the supply mesh.
+
+The partitions block M1 to M6 over their whole area and the top's M7 runs north to south, so no top signal
+crosses the writeback. The output credits therefore enter on the west edge in the channel between slices 1 and
+2, with ``scan_en``, the writeback's scan inputs and the top's own chains.
+
+Partition budgets
+-----------------
+
+The partitions' limits carry no port budgets, so we share out the top's by the floorplan's wire lengths. All
+figures are in ns from the mean clock arrival, in functional mode, with a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Outside
+     - Derivation
+     - Inside
+   * - slice ``in_data``
+     - 0.380
+     - the top's 0.320 plus 0.060 for the port buffer and wire
+     - 0.502
+   * - slice ``hold_load``, ``start*``, ``core_reset``
+     - 0.250
+     - ingress register plus about 130 um to the farthest slice
+     - 0.632
+   * - slice ``out_*``
+     - 0.680
+     - 3 um channel, up to 260 um in the writeback strip, merge and RAM setup
+     - 0.202
+   * - slice ``fill_*``, ``fabric_reset``
+     - 0.300
+     - fill register to the north edge, of 0.800
+     - 0.473
+   * - writeback ``slice_*``
+     - 0.230
+     - the slice's 0.202 plus the channel
+     - 0.652
+   * - writeback ``tag_*``, ``core_reset``
+     - 0.350
+     - ingress through about 120 um of the middle channel
+     - 0.532
+   * - writeback stream outputs
+     - 0.500
+     - the top's 0.455 plus 0.045 for its output buffer
+     - 0.382
+   * - partition scan ports
+     - 0.420
+     - the top's 0.320 plus its route
+     - 
+
+In shift mode every partition port gets 4.5 ns, the top's 4.0 ns plus 0.5 ns for its route. The two clocks are
+timed against each other only through ``set_max_delay 800 -ignore_clock_latency`` with no hold check, since
+800 ps is the shorter period and a Gray pointer's bits then settle within one cycle of either clock.
+
+Output credits
+--------------
+
+A line's first beat is decided at the end of its c0 (cycle d), and save beat b leaves the port in d+6+b. Its
+credit comes back in d+7+b, is registered in d+8+b, and can be used by the decision at the end of d+9+b. With a
+decision every 4 cycles, the lines decided 4 and 8 cycles earlier still hold their 4 credits each when a new line
+needs 4, so 12 color and 12 pointer credits sustain the rate. The mask beat leaves with color beat 3, so it is
+back for the decision at d+12, and 3 mask credits suffice. A resolved line needs one color credit. The
+testbench's workload confirms the figures: 11 color or pointer credits give 4.53 cycles a line and 2 mask
+credits 6.11.
+
+Clock, scan and power
+---------------------
+
+The top builds one ``core_clk`` tree from a west-edge pin at mid-height, reaching each slice's clock pin on its
+west edge and the writeback's through the middle channel. ``fabric_clk`` stays in the west strip and on the
+slices' north edges. Clock gates (``ICGx1`` behind ``mru_clock_gate``) sit on every wide stage register,
+enabled by the stage's valid, with SE on ``scan_en``.
+
+Every flop is scanned. Chains are stitched by location after global placement, within clock-gate groups and by
+clock domain, at about 600 flops a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Lengths
+   * - ``mru_slice``
+     - 6 on ``core_clk``, 1 on ``fabric_clk``
+     - about 595, and 72
+   * - ``mru_writeback``
+     - 5 on ``core_clk``
+     - about 623
+   * - ``mru``
+     - 1 on ``core_clk``, 1 on ``fabric_clk``
+     - 141 and 315
+
+The top brings every partition chain out to its own scan ports, 35 in all. The flow's constraints leave
+``scan_en`` free so that shift paths get hold repair, and only sign-off's modes fix it.
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. The top adds an M8 and M9 mesh that
+drops through M7 to the partition pins and its own strips. The 2% IR-drop limit is shared as 1.2% at the top and
+0.8% in each partition, with 2.0 mW for each RAM. At the top each partition counts with the power of its own
+sign-off run.
+
+Late change provisions
+----------------------
+
+B0 tightens hold uncertainty to 10 ps and the slew limit to 75 ps, as an ECO that may touch at most 3% of each
+level's instances. A fragment net with eight selects already lands between 75 and 100 ps, so the A0 flow repairs
+slew to 75 ps and hold to 10 ps of uncertainty while the A0 constraints keep the A0 limits. Placement keeps
+whitespace beside the RAM inputs and the port buffers for the ECO's buffers.
