@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Runs every CI step, goes on after a failure, and ends with one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+jobs=${CI_JOBS:-4}
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# FUNCTION
+# The three levels share one testbench, so their runs go side by side, four cores each.
+for level in mru mru_slice mru_writeback; do
+  ( step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 \
+      --out "$out/signoff-$level" >"$out/function-$level.result" ) &
+done
+wait
+for level in mru mru_slice mru_writeback; do
+  cat "$out/function-$level.result"
+  if grep -q '^PASS' "$out/function-$level.result"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+
+# FLOW THROUGH PLACEMENT, EQUIVALENCE
+step flow-mru_slice make --no-print-directory ci-flow place-mru_slice
+step synth make --no-print-directory synth-mru_writeback synth-mru
+
+# CONSTRAINTS AND TAPS
+step early-mru_slice signoff run signoff/mru_slice.toml --early build/mru_slice/place/mru_slice.def -j "$jobs" --out "$out/early-mru_slice"
+step early-mru_writeback signoff run signoff/mru_writeback.toml --early build/mru_writeback/synth/mru_writeback.v -j "$jobs" --out "$out/early-mru_writeback"
+step early-mru signoff run signoff/mru.toml --early build/mru/synth/mru.v -j "$jobs" --out "$out/early-mru"
+
+# OWN CHECKS
+step check-reset make --no-print-directory check-reset-rtl check-reset-synth
+step check-scan make --no-print-directory check-scan-mru_slice
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
