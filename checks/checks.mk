@@ -137,3 +137,21 @@ $(foreach level,$(CHECK_LEVELS),report-late-$(level)): report-late-%:
 	failed=0; $(foreach mode,func shift,$(foreach corner,ss ff,$(call late_run,$*,$(mode),$(corner)) || failed=1;)) \
 	  for run in $(call late_runs,$*); do [ ! -f $(CHECKS)/late/$$run.rpt ] || cat $(CHECKS)/late/$$run.rpt; done \
 	  > $(CHECKS)/late/$*.rpt; exit $$failed
+
+# CLOCK TREES
+# Insertion delay and skew of each clock at each level, flops and macros apart, at the slow and the
+# fast corner. It reports and judges nothing, but fails when a run cannot finish.
+# $(1) level, $(2) corner
+clock_run = ( run=$(CHECKS)/clocks/$(1)_$(2); LEVEL=$(1) CORNER=$(2) \
+  ODB_FILE=$(call check_results,$(1))/$(CHECK_STAGE).odb SDC_FILE=$(abspath constraints/$(1)_func.sdc) \
+  SPEF_FILE=$(CHECK_SPEF_$(1)_$(2)) LIB_FILES="$(CHECK_LIBS_$(2)) $(if $(filter mru,$(1)),$(CHECK_VIEWS_$(2)))" \
+  FLOW_HOME=$(FLOW_HOME) REPORT_FILE=$$run.rpt $(LAYOUT) checks/clock_tree.tcl > $$run.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL) ' $$run.log; [ $$status -eq 0 ] && grep -q '^PASS ' $$run.log \
+  || { grep -q '^FAIL ' $$run.log || echo "FAIL clock tree $(1) $(2): the run stopped, see $$run.log"; false; } )
+
+.PHONY: report-clocks $(foreach level,$(CHECK_LEVELS),report-clocks-$(level))
+report-clocks: $(foreach level,$(CHECK_LEVELS),report-clocks-$(level))
+$(foreach level,$(CHECK_LEVELS),report-clocks-$(level)): report-clocks-%:
+	mkdir -p $(CHECKS)/clocks
+	failed=0; $(foreach corner,ss ff,$(call clock_run,$*,$(corner)) || failed=1;) \
+	  cat $(CHECKS)/clocks/$*_ss.rpt $(CHECKS)/clocks/$*_ff.rpt 2>/dev/null > $(CHECKS)/clocks/$*.rpt; exit $$failed
