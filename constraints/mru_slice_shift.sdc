@@ -17,7 +17,8 @@ set core_inputs [get_ports {in_data* hold_load start start_* core_reset}]
 set_input_delay {*}$core -max 4500 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4500 [get_ports out_*]
-set_output_delay {*}$core -min 0 [get_ports out_*]
+# The writeback takes the outputs as held for 25 ps after the clock, as in functional mode
+set_output_delay {*}$core -min -25 [get_ports out_*]
 
 # FABRIC CLOCK
 set fabric [at_mean_arrival fabric_clk]

@@ -14,7 +14,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set core_inputs [get_ports {slice_* tag_* core_reset}]
 set_input_delay {*}$core -max 4500 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -min 0 [get_ports {tag_* core_reset}]
+
+# The slices' output registers shift too, and hold their outputs 25 ps as in functional mode
+set_input_delay {*}$core -min 25 [get_ports slice_*]
 set_output_delay {*}$core -max 4500 [get_ports {color_out_* pointer_out_* mask_out_*}]
 set_output_delay {*}$core -min 0 [get_ports {color_out_* pointer_out_* mask_out_*}]
 

@@ -44,6 +44,11 @@ input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
+name = ["slice_*"]
+modes = ["shift"]
+input_ns = [0.025, 4.5]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
