@@ -249,6 +249,12 @@ module mru_tb;
       end
     endfunction
 
+    // Each pixel draws from 1 to most_used fragments
+    function void limit_counts(tb_line line, int most_used);
+      for (int pixel = 0; pixel < LINE_PIXELS; pixel++)
+        set_counts(line, pixel, pixel, random_range(1, most_used));
+    endfunction
+
     function tb_line new_line(int rt, int mask_index, bit clear, int used);
       tb_line line;
       line = new();
@@ -1518,6 +1524,39 @@ module mru_tb;
     end
     send_flush();
     wait_drained(2000, "random reuse of two mask entries");
+
+    // Largest code in each pixel position
+    // Random lines nearly always hold a pixel at four fragments, which hides the largest-code logic. Here one pixel
+    // holds the largest code and every other pixel less, first in the line and then in the stored entry.
+    for (int code = 1; code < FRAGMENTS; code++)
+      for (int pixel = 0; pixel < LINE_PIXELS; pixel++) begin
+        int index;
+        index = pixel + LINE_PIXELS * (code % 2);
+        line = stimulus.new_line(0, index, 1'b1, 0);
+        stimulus.limit_counts(line, code);
+        stimulus.set_counts(line, pixel, pixel, code + 1);
+        add_line(line, 0);
+        line = stimulus.new_line(0, index, 1'b0, 0);
+        stimulus.limit_counts(line, code);
+        add_line(line, pixel % 2 == 0 ? 0 : 2);
+      end
+    send_flush();
+    wait_drained(4000, "largest code in each pixel position");
+
+    // Resolve lines between save lines
+    // The resolve headers name the neighbouring entry or the same one with a clear, which no save line may pick up.
+    for (int gap = 0; gap <= 6; gap++) begin
+      add_line(stimulus.new_line(0, 20, 1'b1, 0), gap);
+      add_line(stimulus.new_line(1, 21, gap % 2 == 0, 0), gap);
+      add_line(stimulus.new_line(0, 20, 1'b0, 0), gap);
+      add_line(stimulus.new_line(1, 20, 1'b1, 0), 0);
+      add_line(stimulus.new_line(0, 21, 1'b0, 0), gap);
+      add_line(stimulus.new_line(0, 20, 1'b0, 0), 0);
+      add_line(stimulus.new_line(1, 21, 1'b1, 0), gap % 3);
+      add_line(stimulus.new_line(0, 21, 1'b0, 0), 0);
+    end
+    send_flush();
+    wait_drained(2000, "resolve lines between save lines");
 
     // Entries 5 and 7, then a core reset
     line = stimulus.new_line(0, 5, 1'b1, 0);
