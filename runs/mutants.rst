@@ -40,7 +40,8 @@ reproduced by hand in a copy of the RTL and passed all 12 runs and ten more seed
   after it is loaded, so the held value is never seen.
 - ``mru_writeback_mask.sv:76``, the load condition inverted. The read then uses the index of the cycle before
   the tag. Tags are at least 4 cycles apart and the header registers change only at a line boundary, both
-  proved by k-induction on ``mru_ingress`` with free inputs (a deliberately false assertion failed, so the
+  proved by k-induction on ``mru_ingress`` with free inputs in a scratch run that is not kept here (a
+  deliberately false assertion failed, so the
   proof is not vacuous). The difference could only show at the writeback's own ports with free tag inputs.
 - ``mru_writeback_merge.sv:68``, ``line_index`` loaded when ``request`` is low. The index lags by one cycle
   only in the cycle after a request, where nothing uses it, because the previous line's RAM A write-back comes
