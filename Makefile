@@ -21,6 +21,7 @@ include tools/tools.mk
 include tools/checks.mk
 include checks/checks.mk
 include checks/flat.mk
+include checks/signoff.mk
 include flow/floorplan.mk
 export FLOW_HOME
 OPENROAD ?= openroad -no_init -exit
@@ -36,7 +37,8 @@ orfs = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
 .PHONY: FORCE all synth place picture picture-final ci-flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) report-$(level)) \
-  $(foreach level,mru_slice mru_writeback,cts-$(level) groute-$(level) route-$(level) gds-$(level) views-$(level) report-final-$(level))
+  $(foreach level,mru_slice mru_writeback,cts-$(level) groute-$(level) route-$(level) gds-$(level) views-$(level) report-final-$(level)) \
+  cts-mru groute-mru route-mru gds-mru report-final-mru picture-final-mru
 all: place $(foreach level,mru_slice mru_writeback,views-$(level))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -73,12 +75,15 @@ $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_3_place_gp 3_place,$(eva
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(call results,$(level))/2_floorplan.odb))
 
 # PARTITION VIEWS
-# The top is placed against LEF and Liberty views of the placed partitions.
+# LEF and Liberty views of the placed partitions, for a first placement of the top. The top itself
+# is laid out against the routed partitions' views in final/ (flow/mru/config.mk), which the
+# partitions' own rules write. No top rule depends on them, because each partition stage rule runs
+# that partition's flow.
 PARTITIONS := mru_slice mru_writeback
 $(foreach level,$(PARTITIONS),$(eval $(BUILD)/$(level)/place/$(level).lef: $(call results,$(level))/3_place.odb ; \
   LEVEL=$(level) LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$$< SDC_FILE=$(abspath $(SDC_$(level))) \
   LEF_FILE=$$@ LIB_FILE=$$(@:.lef=.lib) $(LAYOUT) scripts/write_abstract.tcl))
-$(call results,mru)/1_2_yosys.v: | $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place/$(level).lef)
+PARTITION_FINAL := $(foreach level,$(PARTITIONS),$(call final,$(level))/$(level))
 
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/$(level).def))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/$(level).def: $(call results,$(level))/3_place.odb ; \
@@ -105,6 +110,20 @@ $(foreach level,$(PARTITIONS),$(eval cts-$(level): $(call results,$(level))/4_ct
 $(foreach level,$(PARTITIONS),$(eval groute-$(level): $(call results,$(level))/5_1_grt.odb))
 $(foreach level,$(PARTITIONS),$(eval route-$(level): $(call results,$(level))/5_route.odb))
 $(foreach level,$(PARTITIONS),$(eval gds-$(level): $(call final,$(level))/$(level).def))
+
+# TOP FROM THE CLOCK TREE
+$(foreach stage,4_cts 5_1_grt 5_route,$(eval $(call stage_rule,mru,$(stage))))
+$(eval $(call final_rule,mru))
+cts-mru: $(call results,mru)/4_cts.odb
+groute-mru: $(call results,mru)/5_1_grt.odb
+route-mru: $(call results,mru)/5_route.odb
+gds-mru: $(call final,mru)/mru.def $(call final,mru)/mru.gds
+
+# A partition rerun with the same pins and outline leaves the top's layout as it is, and its GDS is
+# merged again.
+$(call final,mru)/mru.gds: $(call final,mru)/mru.def $(addsuffix .gds,$(PARTITION_FINAL))
+	$(call orfs,mru) do-gds
+	cp $(call results,mru)/6_final.gds $@
 
 # VIEWS FOR THE TOP
 # An abstract LEF, and a Liberty model for each of the sign-off's corners, each written in a session of
@@ -136,7 +155,7 @@ $(foreach level,$(PARTITIONS),$(eval report-final-$(level): $(call final,$(level
 # CHECKS
 # Floorplan and scan targets on the placed DEF, then the constraints, macros and supplies on the
 # placed database.
-PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place/$(level).lef)
+PARTITION_LEFS := $(addsuffix .lef,$(PARTITION_FINAL))
 $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/place/$(level).def ; \
   LEVEL=$(level) DEF_FILE=$$< CONFIG_FILE=flow/$(level)/config.mk EXTRA_LEFS="$(PARTITION_LEFS)" \
   $(OPENROAD) scripts/check_layout.tcl))
@@ -144,9 +163,17 @@ $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/place/$(level
 # TIMING AND CELLS AFTER PLACEMENT
 # At the slow corner with the flow SDC, read afresh so that the scan ports find their chains' clocks.
 $(foreach level,$(LEVELS),$(eval report-$(level): $(BUILD)/$(level)/place/$(level).def ; \
-  LIB_FILES="$(SLOW_LIBS) $(if $(filter mru,$(level)),$(PARTITION_LEFS:.lef=.lib))" \
+  LIB_FILES="$(SLOW_LIBS) $(if $(filter mru,$(level)),$(addsuffix _slow.lib,$(PARTITION_FINAL)))" \
   ODB_FILE=$(call results,$(level))/3_place.odb SDC_FILE=$(abspath $(SDC_$(level))) \
   REPORT_FILE=$(BUILD)/$(level)/place/timing.rpt $(LAYOUT) scripts/report_placed.tcl | tail -1))
+
+# The top at both corners, with the partitions' timing view of each corner.
+report-final-mru: $(call final,mru)/mru.def
+	$(foreach corner,slow fast,LIB_FILES="$(if $(filter slow,$(corner)),$(SLOW_LIBS),$(FAST_LIBS)) \
+	  $(addsuffix _$(corner).lib,$(PARTITION_FINAL))" CORNER=$(corner) \
+	  ODB_FILE=$(call results,mru)/6_final.odb SPEF_FILE=$(call final,mru)/mru.spef \
+	  SDC_FILE=$(abspath $(SDC_mru)) REPORT_FILE=$(call final,mru)/timing_$(corner).rpt \
+	  $(LAYOUT) scripts/report_routed.tcl | tail -1 ;)
 
 # PICTURES
 picture: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).png)
@@ -156,6 +183,10 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/$(level).png: $(BUILD)/
   $(OPENROAD) -gui scripts/picture.tcl))
 $(foreach level,$(PARTITIONS),$(eval $(call final,$(level))/$(level).png: $(call final,$(level))/$(level).def ; \
   QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ $(OPENROAD) -gui scripts/picture.tcl))
+picture-final-mru: $(call final,mru)/mru.png
+$(call final,mru)/mru.png: $(call final,mru)/mru.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ EXTRA_LEFS="$(PARTITION_LEFS)" \
+	  $(OPENROAD) -gui scripts/picture.tcl
 
 # CI
 # Synthesis and the slice through placement, its checks, then the netlist against the RTL. Placement

@@ -88,7 +88,8 @@ check-scan-bad-si check-scan-bad-se: check-scan-bad-%: $(CHECKS)/cells.v
 	$(call scan_commands,bad_$*,mru_slice,$(CHECKS)/scan/bad/mru_slice_$*.v)
 
 # SLVT AND HOLD BUFFERS
-check_def = $(BUILD)/$(1)/$(CHECK_WORK)/$(1).def
+# The routed DEF is kept in final/, the placed one beside the flow's work folder
+check_def = $(if $(filter 6_final,$(CHECK_STAGE)),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/$(CHECK_WORK)/$(1).def)
 
 # $(1) level, $(2) DEF, $(3) LEF views of the partitions
 cells_command = $(CHECK_PYTHON) checks/cell_mix.py --level $(1) --def $(2) $(foreach lef,$(CHECK_LEFS) $(3),--lef $(lef))

@@ -158,9 +158,11 @@ foreach line [split $annotation \n] {
     }
     set pin [sta::get_port_pin $port]
   }
+  # An output pin that synthesis left without a net, such as a half adder's unused carry, drives nothing.
+  set net [get_nets -quiet -of_objects $pin]
   if {[sta::pin_sim_logic_value $pin] in {0 1}} {
     dict incr excused constant
-  } elseif {![llength [sta::net_load_pins [get_nets -of_objects $pin]]]} {
+  } elseif {$net eq "" || ![llength [sta::net_load_pins $net]]} {
     dict incr excused unloaded
   } elseif {!$propagated && [sta::is_clock $pin]} {
     dict incr excused "ideal clock"

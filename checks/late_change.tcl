@@ -29,11 +29,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Databases from the clock tree step on (4_cts and later) have a built tree, and port delays then
+# count from the mean clock arrival at the registers, as the SDC's helper gives them.
+set tree_built [regexp {^[4-6]_} [file tail $::env(ODB_FILE)]]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-
-# Databases from the clock tree step on (4_cts and later) have a built tree.
-if {[regexp {^[4-6]_} [file tail $::env(ODB_FILE)]]} {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
