@@ -77,7 +77,8 @@ through their output buffers) cut them to 3.0% at the same stage:
      - 2,004.3
 
 This stays open until the port budgets are split between the slice's outputs and the writeback's
-inputs. The committed constraints were used for every later run.
+inputs. The committed constraints were used for every later run. The split came next, and
+route-writeback-9 (in signoff-writeback) is the run under it, at 5.45%.
 
 Routing
 -------

@@ -28,6 +28,7 @@ export MACRO_ROWS_HALO_X = $(RAM_HALO)
 export MACRO_ROWS_HALO_Y = $(RAM_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+export M5_STRAP_PITCH = 5.4
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FIRST = 0
 export SCAN_CHAINS = 5
