@@ -40,3 +40,28 @@ route-writeback-6,mru_writeback,route,,,,,0,,,
 route-writeback-7,mru_writeback,route,,,,,0,,,
 route-writeback-8,mru_writeback,grt,,,,0,,,,
 route-writeback-8,mru_writeback,route,0.0,0.0,9.4,,0,2210.5,16793,58.0
+place-top-7,mru,place,0.0,0.0,31.0,,,608.6,6473,64.0
+cts-top-1,mru,cts,0.0,0.0,5.3,,,682.8,6809,64.2
+route-top-1,mru,grt,,,,86,,,,
+route-top-1,mru,route,0.0,0.0,9.5,,0,696.2,6975,64.2
+route-top-2,mru,route,0.0,0.0,17.3,,0,801.8,8183,64.4
+route-top-3,mru,route,0.0,0.0,13.4,,0,708.7,7180,64.2
+route-top-4,mru,route,0.0,0.0,17.8,,,750.6,7749,64.3
+route-top-5,mru,grt,,,,108,,,,
+route-top-5,mru,route,0.0,0.0,18.2,,0,708.6,7199,64.2
+route-writeback-9,mru_writeback,grt,,,,0,,,,
+route-writeback-9,mru_writeback,route,0.0,0.0,10.4,,0,2053.5,15522,54.8
+route-slice-9,mru_slice,grt,,,,73,,,,
+route-slice-9,mru_slice,route,0.0,0.0,6.0,,0,2700.9,18152,58.4
+signoff-writeback-1,mru_writeback,signoff,0.0,0.0,-13.5,,0,2053.5,15522,54.8
+signoff-slice-1,mru_slice,signoff,0.0,0.0,6.3,,0,2700.9,18152,58.4
+route-slice-10,mru_slice,grt,,,,78,,,,
+route-slice-10,mru_slice,route,0.0,0.0,5.3,,0,2712.9,18237,58.6
+route-top-6,mru,route,,,,,517,,,
+place-top-9,mru,place,-5.2,-18.7,24.4,,,608.5,6475,64.0
+route-top-7,mru,grt,,,,116,,,,
+route-top-7,mru,route,0.0,0.0,17.1,,0,719.4,7338,64.2
+signoff-slice-2,mru_slice,signoff,0.0,0.0,6.6,,0,2712.9,18237,58.6
+route-top-8,mru,grt,,,,67,,,,
+route-top-8,mru,route,0.0,0.0,3.8,,0,776.0,7988,64.4
+signoff-top-1,mru,signoff,0.0,0.0,4.5,,0,776.0,7988,64.4

@@ -6,14 +6,20 @@ export DESIGN_NAME = mru
 export DESIGN_NICKNAME = mru
 
 # LIBRARIES
-# The partitions come in as the placement-stage views of their own runs.
+# The partitions come in as the views of their routed layouts: the abstract LEF, the GDS for the
+# merge, and a timing view per corner, the slow one for the slow corner and the fast for the fast.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 PARTITION_DIR ?= $(FLOW_DIR)/../build
-export ADDITIONAL_LEFS = $(PARTITION_DIR)/mru_slice/place/mru_slice.lef \
-  $(PARTITION_DIR)/mru_writeback/place/mru_writeback.lef
-export ADDITIONAL_LIBS = $(PARTITION_DIR)/mru_slice/place/mru_slice.lib \
-  $(PARTITION_DIR)/mru_writeback/place/mru_writeback.lib
+PARTITION_VIEWS = $(foreach level,mru_slice mru_writeback,$(PARTITION_DIR)/$(level)/final/$(level))
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
+export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+export ADDITIONAL_GDS = $(addsuffix .gds,$(PARTITION_VIEWS))
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # FLOORPLAN
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -39,3 +45,24 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mru/strips.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mru/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export SKIP_REPORT_METRICS = 1
+# Slew is repaired to 75 ps against the SDC's 100 ps, B0's limit, as in the partitions.
+export SLEW_MARGIN = 25
+
+# CLOCK TREE
+# One core_clk tree from the middle of the west edge to the top's registers, each slice's west pin
+# and the writeback's pin at the end of the middle channel. The partitions' timing views carry their
+# own insertion delay, which the tree builder balances against, so the top's registers come out as
+# late as the partitions' registers. Timing is repaired in the hook.
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R \
+  -sink_clustering_size 24 $(CTS_BOUND_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/mru/post_cts.tcl
+# Hold is repaired 5 ps past the SDC's 5 ps of uncertainty, to B0's 10 ps, and 20 ps past it at the
+# top's own registers (port_hold.tcl, after the tree and after global routing).
+export HOLD_SLACK_MARGIN = 5
+export TOP_HOLD_SLACK_MARGIN = 20
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mru/post_global_route.tcl
+
+# FINISHING
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/mru/final_report.tcl
