@@ -65,3 +65,12 @@ signoff-slice-2,mru_slice,signoff,0.0,0.0,6.6,,0,2712.9,18237,58.6
 route-top-8,mru,grt,,,,67,,,,
 route-top-8,mru,route,0.0,0.0,3.8,,0,776.0,7988,64.4
 signoff-top-1,mru,signoff,0.0,0.0,4.5,,0,776.0,7988,64.4
+route-top-9,mru,route,0.0,0.0,4.0,,0,709.2,7253,64.2
+route-top-10,mru,route,0.0,0.0,1.9,,0,697.3,7033,64.2
+route-top-11,mru,route,,,,,0,730.4,7441,
+route-top-12,mru,route,,,,,0,,,
+route-top-13,mru,route,0.0,0.0,1.7,,0,691.3,6977,64.2
+route-top-14,mru,grt,,,,54,,,,
+route-top-14,mru,route,0.0,0.0,11.0,,0,697.3,7097,64.2
+signoff-writeback-2,mru_writeback,signoff,0.0,0.0,11.5,,0,2053.5,15522,54.8
+signoff-writeback-3,mru_writeback,signoff,0.0,0.0,11.5,,0,2053.5,15522,54.8

@@ -12,7 +12,8 @@ the M5 strap pitch, ran the slice again from its power grid (route-slice-10), an
    SIGNOFF PASS mru_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Both runs used ``signoff/mru_slice.toml`` as committed, on ``build/mru_slice/final/mru_slice.def`` and its
-GDS, one at a time under the sign-off lock with ``-j 6``.
+GDS, one at a time under the sign-off lock with ``-j 6``. The second also read the shift constraints that
+carry the -25 ps into the shift mode (see signoff-writeback).
 
 Output hold budget
 ------------------
@@ -138,9 +139,8 @@ The group lines of signoff-slice-2:
 Our own checks
 --------------
 
-On route-slice-10's final netlist and DEF. ``make check-cells`` reads ``CHECK_WORK=final``, and the scan
-and late-change checks read ``CHECK_WORK=place CHECK_STAGE=6_final`` with the extracted parasitics passed
-as ``CHECK_SPEF_mru_slice_ss`` and ``_ff``.
+On route-slice-10's final netlist, DEF and parasitics, with ``CHECK_STAGE=6_final`` and the extracted
+parasitics passed as ``CHECK_SPEF_mru_slice_ss`` and ``_ff``.
 
 .. list-table::
    :header-rows: 1
@@ -179,11 +179,10 @@ Hold buffers before and after the minimum output delay, from ``make check-cells-
      - 71.2 um2
      - 2.62%
 
-``make report-late`` gives wrong hold figures on a database after the clock tree. The script reads the mode
-SDC before it sets ``::clock_tree_built``, so the port delays count from the clock source and not from the
-registers' mean arrival, and 610 endpoints show up to -93.6 ps. The hold figures above come from a copy of
-the script, outside the repository, that sets the flag before it reads the SDC. Its slew figures are the
-same either way.
+The late-change script first read the mode SDC before it set ``::clock_tree_built``, so on a database
+after the tree the port delays counted from the clock source and not from the registers' mean arrival,
+and 610 endpoints showed up to -93.6 ps at the fast corner. The figures above come from the script that
+sets the flag first. Its slew figures are the same either way.
 
 Unchecked
 ---------
@@ -192,4 +191,4 @@ Unchecked
 - The DRC deck ran on 36 of the die's 66 windows. 20,508 markers fall in the rules that stock blocks break
   too and are not judged.
 - Crossings were searched in the functional mode only, and equivalence holds ``scan_en`` at 0.
-- Flat timing across the hierarchy was not run on route-slice-10.
+- Flat timing across the hierarchy is the top's own check and is not repeated here.

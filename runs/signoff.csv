@@ -32,3 +32,19 @@ mru_slice,setup_slack_ns,0.041592
 mru_slice,synth_cells,11863
 mru_slice,timed_endpoints,15934
 mru_slice,wire_length_um,114010
+mru_writeback,bench_cycles,392
+mru_writeback,bench_first_beat_latency_cycles,9
+mru_writeback,bench_resolve_cycles_per_line,4
+mru_writeback,bench_save_cycles_per_line,4
+mru_writeback,cell_area_um2,2053.55
+mru_writeback,core_area_um2,4890.13
+mru_writeback,die_area_um2,5540
+mru_writeback,excepted_endpoints,0
+mru_writeback,exceptions,2
+mru_writeback,hold_slack_ns,0.011487
+mru_writeback,period_ns,0.909
+mru_writeback,power_mw,22.2072
+mru_writeback,setup_slack_ns,0.078066
+mru_writeback,synth_cells,7479
+mru_writeback,timed_endpoints,17920
+mru_writeback,wire_length_um,97659.4
