@@ -79,20 +79,22 @@ name) or layout run that keeps it covered.
      - high
      - The writeback strip runs past the south end of the stack, with both mask RAMs there. The slice RAM stays
        clear of the west and east pin edges.
-     - placement run record and the floorplan check
+     - the floorplan check, run in CI on the placed slice, and place-writeback
    * - R11
      - A0 repaired only to 100 ps leaves about 500 fragment nets a slice between 75 and 100 ps, far beyond the
        B0 ECO's 3% of instances.
      - high
      - The A0 flow repairs slew to 75 ps and hold to 10 ps of uncertainty, while the A0 constraints keep the A0
        limits.
-     - report of nets over 75 ps and hold under 10 ps after each A0 route (not yet built)
+     - ``make report-late`` after each A0 route: one net of each partition at 75 to 77 ps, no hold endpoint
+       under 5 ps in the partitions (route-slice-10, route-writeback-9, route-top-14)
    * - R12
      - With ``scan_en`` held high in the flow, clock gates pass no edge, so shift paths get no hold repair.
      - medium
      - The flow's constraints leave ``scan_en`` free, and only sign-off's modes fix it. Chains are stitched
        within clock-gate groups.
-     - sign-off hold in ``shift`` at the fast corner (not yet run)
+     - sign-off hold in ``shift`` at every corner, which caught a zero minimum delay on the writeback's
+       slice inputs (signoff-writeback-1) and passes since (signoff-writeback-3)
    * - S1
      - After a fabric reset, a first beat held for its plane takes the restarted flush's plane 0, and every
        later line is paired with the wrong plane.
@@ -112,7 +114,8 @@ name) or layout run that keeps it covered.
      - medium
      - The top's sign-off takes each partition's power from that partition's own run, RAMs included, which is
        the command's default for a hardened block; the top's configuration does not override it.
-     - top-level IR drop (not yet run)
+     - the top's ir check (signoff-top-1), which counts each partition at its own run's power, 20.3 mW a slice
+       and 22.2 mW for the writeback
    * - S4
      - One valid bit per entry cannot cover two halves written at different times around a core reset: stale
        counts come back, or a back-to-back line loses its first half.
