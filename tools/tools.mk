@@ -35,8 +35,11 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
 # databases, which only the router reads.
 # The router's tree builder spends skew on slack unless -max_skew bounds it. 30 ps is the sign-off's
 # limit on port registers against the mean arrival.
+# Hold repair on routed estimates also pads ends that already meet hold, against crosstalk that no
+# limit asks for; -hold_missed_only keeps the top's passes to the ends that miss.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-  OR_SEED=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" CTS_BOUND_ARGS="-max_skew 30"
+  OR_SEED=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" CTS_BOUND_ARGS="-max_skew 30" \
+  HOLD_REPAIR_ARGS="-hold_missed_only"
 LAYOUT = $(LAYPNR) -no_init -threads $(THREADS) -exit
 
 # EQUIVALENCE
