@@ -112,6 +112,8 @@ $(foreach level,$(PARTITIONS),$(eval route-$(level): $(call results,$(level))/5_
 $(foreach level,$(PARTITIONS),$(eval gds-$(level): $(call final,$(level))/$(level).def))
 
 # TOP FROM THE CLOCK TREE
+# FROM=4_1_cts builds the tree again. 4_cts.odb is only the flow's copy of it, so FROM=4_cts starts
+# at global routing.
 $(foreach stage,4_cts 5_1_grt 5_route,$(eval $(call stage_rule,mru,$(stage))))
 $(eval $(call final_rule,mru))
 cts-mru: $(call results,mru)/4_cts.odb

@@ -49,8 +49,8 @@ flat design the mean ``core_clk`` arrival of all registers is 337 ps at the slow
 the fast one. Timing is repaired after the tree in ``flow/mru/post_cts.tcl``, once the SDC is read
 again, with slew repaired to 75 ps as in the partitions.
 
-Hold at the top's registers
----------------------------
+Hold from the input ports
+-------------------------
 
 route-top-1 repaired hold 5 ps past the SDC's uncertainty, as the partitions do. The top met setup and
 hold alone at both corners, but flat timing (``make flat-timing FLAT_STAGE=final``) failed hold at the
@@ -107,6 +107,108 @@ repair after global routing added a slew buffer behind ``color_in_data[0]`` and 
 route-top-5 the pass (``flow/mru/port_hold.tcl``) takes the partitions' input pins out of the hold
 check while it runs and puts them back after it, and runs after the tree and after global routing. In
 route-top-7 it added 259 and 235 buffers, on top of 270 from the flow's own repair.
+
+Against the views of route-slice-10 the hold buffers of route-top-8 rose to 14.6% of the top's cell
+area, against the specification's 8%. Of the 867 buffers added after global routing, about 840 stand
+in chains on the writeback's output streams, ending at an output buffer or a ``color_out_data``,
+``pointer_out_data`` or ``pointer_out_addr`` port. Two things put them there:
+
+- The pass at the top's registers checked every endpoint under 20 ps, the output ports included.
+  At an output the earlier flat mean only adds slack, so these paths need no more than the flow's
+  margin.
+- The router's hold repair on routed estimates also pads every endpoint that meets hold narrowly,
+  against crosstalk that no limit asks for. In route-top-12 it found no hold violation after global
+  routing and still added 366 buffers in four rounds, with the worst slack at 9.2 ps throughout.
+
+This is why the worst endpoint did not move while the buffers grew by some 245 a round. The flow's
+own repair after global routing did the same, with 115 to 449 buffers in the runs below.
+
+The flat report also shows that the 20 ps margin was aimed at the wrong paths. Only paths from the
+input ports depend on the mean arrival, and at the fast corner the two means now differ by clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean, top alone (ps)
+     - Mean, flat (ps)
+     - Flat against alone (ps)
+   * - ``core_clk``
+     - 202.8
+     - 178.6
+     - -24.2
+   * - ``fabric_clk``
+     - 135.2
+     - 140.0
+     - +4.8
+
+The gap on ``core_clk`` has grown from the 15 ps of route-top-1, so route-top-9, which only took the
+outputs out of the pass, failed flat hold by 1.7 ps at ``color_in_rt[1]`` into
+``u_ingress.config_rt[1]`` (22.5 ps alone). The 256 ``pointer_fill_data`` inputs, on ``fabric_clk``,
+gain slack flat, so the gap gives no reason to pad them.
+
+From route-top-14 ``flow/mru/port_hold.tcl`` checks only paths from the input ports, sorted by the
+clock of their input delay, into the top's registers and the slices' scan inputs. It runs after the
+tree and after global routing, and every other path is out of the hold check while it runs:
+
+- Paths from the ``core_clk`` inputs are repaired to 30 ps, 5 ps past the gap above.
+- Paths from the ``fabric_clk`` inputs are repaired to 18 ps. Flat timing adds slack there, but the
+  routed estimates read these short paths up to 11 ps better than extraction (``fill_data[253]``
+  was 12.0 ps at global routing and 1.7 ps extracted in route-top-13).
+- Both passes take the router's options in ``HOLD_REPAIR_ARGS``, which stop that padding at the
+  endpoints that meet their margin.
+
+The flow's own repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR = 1``) and run in
+``flow/mru/post_global_route.tcl`` with the same options. The router's make include in ``tools/``
+does not set ``HOLD_REPAIR_ARGS`` yet, so route-top-14 took it on make's command line, and without it
+the flow pads as route-top-12 did. The exceptions of the pass name ports, not clocks. route-top-10 and 11 took the fabric inputs out with ``-from
+[get_clocks fabric_clk]``, and removing that exception afterwards also removed the constraints' own
+hold false paths between the clocks. ``4_cts.sdc`` lost them, and the repair after global routing then
+met -112 ps on the synchronizers' first stages and padded them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold repair from the ports
+     - Hold buffer area
+     - Hold, fast (ps)
+     - Flat hold, fast (ps)
+   * - route-top-8
+     - 20 ps at every endpoint but the partitions' inputs
+     - 14.6%
+     - +3.8
+     - +1.5
+   * - route-top-9
+     - as route-top-8, outputs out of the pass
+     - 6.5%
+     - +4.0
+     - -1.7
+   * - route-top-10
+     - 30 ps from ``core_clk`` inputs only, clock exceptions
+     - 5.0%
+     - +1.9
+     - not run
+   * - route-top-11
+     - as route-top-10, fabric inputs to 12 ps
+     - 9.1%
+     - not run
+     - not run
+   * - route-top-13
+     - as route-top-11 by port, no padding at met endpoints
+     - 4.0%
+     - +1.7
+     - not run
+   * - route-top-14
+     - as route-top-13, fabric inputs to 18 ps
+     - 5.0%
+     - +11.0
+     - +1.7
+
+route-top-12 was route-top-13 without the change to the flow's repair, which added 366 buffers (above),
+and was not measured further. In route-top-14 the two passes added 8 and 209 buffers after the tree
+and 6 and 14 after global routing, each in one round, and the flow's repair after global routing found
+no hold violation.
 
 Routing
 -------
@@ -197,62 +299,75 @@ Results
      - route-top-5
      - route-top-7
      - route-top-8
+     - route-top-14
    * - Setup WNS, slow (ps)
      - +60.2
      - +64.9
      - +56.1
      - +48.7
+     - +53.5
    * - Hold, slow (ps)
      - +29.5
      - +49.4
      - +47.6
      - +36.6
+     - +42.4
    * - Setup WNS, fast (ps)
      - +213.4
      - +215.2
      - +211.3
      - +202.1
+     - +203.0
    * - Hold, fast (ps)
      - +9.5
      - +18.2
      - +17.1
      - +3.8
+     - +11.0
    * - Data nets over 75 ps
      - 0
      - 0
      - 1 (slow)
+     - 0
      - 0
    * - Cells (no taps or fill)
      - 6,975
      - 7,199
      - 7,338
      - 7,988
+     - 7,097
    * - Cell area (um2)
      - 696.2
      - 708.6
      - 719.4
      - 776.0
+     - 697.3
    * - Utilization
      - 64.2%
      - 64.2%
      - 64.2%
      - 64.4%
+     - 64.2%
    * - Hold buffer area
      - 4.6%
      - 6.3%
      - 7.5%
      - 14.6%
+     - 5.0%
    * - SLVT share
      - 0.0%
      - 0.1%
      - 0.1%
      - 0.1%
+     - 0.6%
    * - Global route, tracks over adjusted capacity
      - 86
      - 108
      - 116
      - 67
+     - 54
    * - Router violations
+     - 0
      - 0
      - 0
      - 0
@@ -261,25 +376,38 @@ Results
      - fails hold by 4.7 ps
      - passes
      - passes
-     - passes (check guarded, see below)
+     - passes (guarded copy)
+     - passes
 
 .. image:: route-top-8.png
    :width: 120
 
 route-top-8 on M2 to M7, without the supply nets: the ingress and fill side in the west strip, the
-channels between the slices, and the output buffers east of the writeback.
+channels between the slices, and the output buffers east of the writeback. route-top-14 has the same
+placement and looks the same at this scale.
 
-route-top-8 is the final layout (``build/mru/final/mru.def`` and ``mru.gds``), and the one that the
-whole sign-off judged (signoff-top). It is route-top-7's flow run again against the views of
-route-slice-10, which the slice's rerun wrote while route-top-7 finished: the floorplan check's rule
-had placed the top again, and the rule for the picture then took it on from the tree to GDS. Its GDS
-therefore merges the slice GDS of route-slice-10 and the writeback GDS of route-writeback-9, the two
-that the partitions' whole runs judged. It has 93,816 um of signal wire and 64,972 vias, and the final
-report's drop analysis reads 0.35% and 0.42%.
+route-top-14 is the final layout (``build/mru/final/mru.def`` and ``mru.gds``). It is route-top-8's
+placement taken on from the tree (``make gds-mru FROM=4_1_cts``) with the hold repair described above,
+against the same views, so its GDS merges the slice GDS of route-slice-10 and the writeback GDS of
+route-writeback-9. It has 93,212 um of signal wire and 61,337 vias by the router's count, and the
+final report's drop analysis reads 0.36% and 0.38%. The trees are as before (``core_clk`` 111.7 to
+428.6 ps, ``fabric_clk`` 150.9 to 283.5 ps at the slow corner). Global routing ends with 50 gcell
+edges over the adjusted capacity by 54 tracks, all with free tracks, and detailed routing with no
+violation.
 
-Against the new slice views the second hold pass at the top's registers, after global routing, went
-wrong. It found 23 endpoints under 20 ps, added 245 buffers in each of three rounds while the worst of
-them did not move, and stopped at 752:
+The project's own checks pass on route-top-14, with ``CHECK_STAGE=6_final`` and the final views:
+
+- ``check-cells-mru``: 535 hold buffers of 34.6 um2, 4.96% of the top's cell area (limit 8%), and
+  SLVT in 0.6% of the cells.
+- ``report-late-mru``: no data net over 75 ps in either mode or corner, and 7 hold endpoints under
+  10 ps at the fast corner by the mode constraints' own uncertainty, the worst ``u_slice2/scan_in[6]``
+  at 5.7 ps.
+- ``check-scan-mru``: 35 chains of 72 to 624 flops shifted through.
+- ``check-mru`` on the placed DEF, which the rerun did not change: floorplan and scan targets met.
+
+route-top-8 had been route-top-7's flow run again against the views of route-slice-10, after the
+floorplan check's rule had placed the top again. Its pass after global routing found 23 endpoints
+under 20 ps and added 245 buffers in each of three rounds while the worst of them did not move:
 
 ::
 
@@ -288,21 +416,13 @@ them did not move, and stopped at 752:
            5 |      63 |     735 | ... |  14.184 |   0.000 | u_ingress.config_resolve$_DFF_P_/D
        final |      70 |     752 | ... |  20.043 |   0.000 | u_fill_side.fill_data\[91\]$_DFF_P_/SI
 
-The hold buffers are now 14.6% of the top's cell area, against 8% (``make check-cells-mru
-CHECK_WORK=final``), and fast-corner hold at the top alone is +3.8 ps, under B0's 10 ps. Of the 1,429
-hold buffers, 683 drive another hold buffer and 196 drive a port's input buffer. This is open
-(``signoff/pending``). The pass needs to stop where its worst endpoint no longer moves, or to be
-bounded to the top's registers' own input nets, and the top then needs its tree, routing and whole
-sign-off again.
+Flat timing of route-top-14
+---------------------------
 
-Flat timing of route-top-8
---------------------------
-
-The flat check (``make flat-timing FLAT_STAGE=final``) stops on route-slice-10's netlist before it
-times anything, because some half-adder ``CON`` outputs there have no net and
-``checks/flat_timing.tcl`` passes the missing net to ``sta::net_load_pins``. A copy of the check
-outside the repository, which counts such pins as unloaded, passes every mode and corner with every net
-annotated (18 unloaded drivers). Worst slack in ps over both modes:
+The flat check as committed (``make flat-timing FLAT_STAGE=final``) now runs on route-slice-10's
+netlist, counting its half-adder outputs without a net as unloaded, and passes every mode and corner
+with every net annotated (18 unloaded drivers). Worst slack in ps, functional mode (the shift mode
+has the same hold figures):
 
 .. list-table::
    :header-rows: 1
@@ -313,87 +433,48 @@ annotated (18 unloaded drivers). Worst slack in ps over both modes:
      - Setup, fast
      - Hold, fast
    * - all
-     - +44.6
-     - +21.0
-     - +199.4
-     - +1.5
+     - +46.5
+     - +14.8
+     - +200.4
+     - +1.7
    * - slice to writeback
-     - +176.1
-     - +92.3
-     - +518.7
-     - +31.0
+     - +176.9
+     - +91.7
+     - +519.0
+     - +30.7
    * - slice to top
-     - +165.8
-     - +117.6
+     - +189.5
+     - +117.0
      - +335.7
-     - +63.7
+     - +57.6
    * - writeback to top
-     - +47.9
-     - +117.7
-     - +235.8
-     - +57.7
-   * - top to slice
-     - +134.2
-     - +35.7
-     - +358.7
-     - +9.2
-   * - top to writeback
-     - +140.6
-     - +156.3
-     - +377.5
-     - +68.8
-
-The worst hold path is ``color_in_rt[1]`` into ``u_ingress.config_rt[1]`` at the fast corner, and the
-worst cross-partition one ``scan_in[6]`` into slice 0's ``fill_data_q[29]``.
-
-Flat timing of route-top-7, by the check as committed and on the partition views before
-route-slice-10, worst slack in ps over both modes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Paths
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - all
-     - +42.2
-     - +24.9
-     - +207.2
-     - +8.0
-   * - slice to writeback
-     - +184.3
-     - +91.4
-     - +518.6
-     - +33.6
-   * - slice to top
-     - +203.2
-     - +132.9
-     - +338.0
-     - +60.7
-   * - writeback to top
-     - +42.2
-     - +120.8
+     - +55.3
+     - +119.1
      - +235.7
-     - +56.3
+     - +54.1
    * - top to slice
-     - +140.9
-     - +41.4
-     - +353.5
-     - +13.9
+     - +138.0
+     - +49.4
+     - +355.0
+     - +15.8
    * - top to writeback
-     - +123.8
-     - +151.7
-     - +381.3
-     - +67.1
+     - +137.2
+     - +161.0
+     - +377.6
+     - +68.7
+
+The worst hold path is now ``scan_in[34]`` into ``u_ingress.tag_addr[0]`` SI at the fast corner, a
+``core_clk`` scan input that the pass had met at 30 ps on routed estimates. ``color_in_rt[1]`` into
+``u_ingress.config_rt[1]``, the worst in route-top-8 (+1.5 ps by a guarded copy of the check) and
+route-top-9 (-1.7 ps), is no longer among the worst. The worst path into a partition is ``scan_in[20]``
+into slice 2's ``fill_data_q[29]``, at +15.8 ps against +9.2 in route-top-8.
 
 Unchecked
 ---------
 
 - The partitions' last runs ended while place-top-7 ran, so it read the slice LEF of the run before.
   Pins and outlines did not change.
-- The flat check as committed could not run on route-top-8 (see above); its figures there come from a
-  guarded copy.
+- The flat figures of route-top-8 come from a guarded copy of the check, which then stopped on
+  route-slice-10's netlist.
 - The RAMs have a typical view only, so figures that rest on them are estimates.
 - The flow's drop analysis is not sign-off's, which feeds the grid at the bumps.

@@ -1,16 +1,16 @@
 signoff-top: whole sign-off of the top
 ======================================
 
-The top's first whole sign-off (signoff-top-1) ran on route-top-8 (``build/mru/final/mru.def``, its
-GDS merged with the slice GDS of route-slice-10 and the writeback GDS of route-writeback-9), after the
-slice's passing whole run and the writeback's first one. It ran alone under the sign-off lock with
-``-j 6 --record`` and took 57 minutes, 41 of them in the DRC deck.
+The top's second whole sign-off (signoff-top-2) ran on route-top-14 (``build/mru/final/mru.def``, its
+GDS merged with the slice GDS of route-slice-10 and the writeback GDS of route-writeback-9), after
+both partitions' whole runs had passed on those GDS. It ran alone under the sign-off lock with
+``-j 8 --record`` and took 33 minutes, 29 of them in the DRC deck.
 
 ::
 
-   SIGNOFF OPEN mru (not signed off): 27 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
-   figures: ... die_area_um2=44340 core_area_um2=43504 cell_area_um2=776.05 wire_length_um=93817
-     power_mw=108.2 period_ns=0.909 setup_slack_ns=0.051813 hold_slack_ns=0.004473 timed_endpoints=16578
+   SIGNOFF FAIL mru (not signed off): 27 passed; failed: levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... die_area_um2=44340 core_area_um2=43504 cell_area_um2=697.3 wire_length_um=93213
+     power_mw=108.04 period_ns=0.909 setup_slack_ns=0.05339 hold_slack_ns=0.01111 timed_endpoints=16578
 
 Groups
 ------
@@ -29,34 +29,37 @@ Groups
      - all pass; frozen not applicable
    * - timing
      - corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
-     - all pass; setup +51.8 ps, hold +4.5 ps over every mode and corner, by the partitions' Liberty views
+     - all pass; setup +53.4 ps, hold +11.1 ps over every mode and corner, by the partitions' Liberty
+       views (signoff-top-1: +51.8 and +4.5 ps)
    * - layout
      - placement, macros, grid, routing, power, ir
-     - ir open, the rest pass; 7,988 placed cells, 64.4% utilization, no router violation, 108.2 mW
+     - ir open, the rest pass
    * - decks
      - drc, lvs
-     - both pass; DRC ran on 90 of 450 windows, and 139,608 markers lie in 14 rules that stock blocks break too
+     - both pass; DRC ran on 90 of 450 windows, and 139,608 markers lie in 13 rules that stock blocks break too
    * - project
      - lock, levels, goals, record
-     - levels open, lock and goals pass, 17 figures recorded in ``runs/signoff.csv``
+     - levels fails on the pending row alone (below), lock and goals pass, 17 figures recorded in
+       ``runs/signoff.csv``
 
 Failures and open items
 -----------------------
 
 - ``ir``: 2.00% on VDD (14.0 mV at ``u_slice2``) and 1.94% on VSS (13.6 mV at ``u_slice0``), against the
-  top's 1.2%. Most of it is how the analysis loads the partitions (below), and the top's own cells
-  drop at most 0.87%. It is listed in ``signoff/pending`` with ``tool:`` first.
-- ``levels``: ``mru_slice`` passes, ``mru_writeback``'s whole run had failed shift-mode hold at its
-  ``slice_*`` inputs, which its own row in ``signoff/pending`` covers. The writeback was being run again
-  when the top's run ended, and the top's whole run must follow a passing one.
+  top's 1.2%, as in signoff-top-1. Most of it is how the analysis loads the partitions (below). In
+  signoff-top-1 the top's own cells dropped at most 0.87%. It is listed in ``signoff/pending`` with
+  ``tool:`` first.
+- ``levels``: both partitions' whole runs pass on the GDS that the top merges, so the row ``mru:levels``
+  in ``signoff/pending``, which had covered the writeback's failed run, covered nothing, and the check
+  fails on that ("nothing fails under the pending row mru:levels: remove the row"). The row has been
+  removed since, which leaves ``ir`` as the only open check, but the run was not repeated.
 
-Two of the project's own checks fail on the same layout, outside sign-off, and are listed in
-``signoff/pending`` too:
+The project's own checks pass on route-top-14 (route-top): hold buffers are 4.96% of the top's cell
+area, against 8%, and flat timing passes every mode and corner, worst hold +1.7 ps.
 
-- ``make check-cells-mru CHECK_WORK=final``: hold buffers are 14.59% of the top's cell area, against 8%,
-  after the second hold pass at the top's registers went wrong against the new slice views (route-top).
-- ``make flat-timing FLAT_STAGE=final`` stops on route-slice-10's netlist. A guarded copy passes every
-  mode and corner, worst hold +1.5 ps.
+signoff-top-1, on route-top-8, had the same open ``ir``, and ``levels`` open because the writeback's
+whole run had not passed yet. Outside sign-off its hold buffers were 14.59% of the top's cell area,
+and the flat check stopped on route-slice-10's netlist.
 
 Drop before and after
 ---------------------

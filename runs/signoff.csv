@@ -3,19 +3,19 @@ mru,bench_cycles,392
 mru,bench_first_beat_latency_cycles,9
 mru,bench_resolve_cycles_per_line,4
 mru,bench_save_cycles_per_line,4
-mru,cell_area_um2,776.05
+mru,cell_area_um2,697.303
 mru,core_area_um2,43503.6
 mru,die_area_um2,44340
 mru,excepted_endpoints,72
 mru,exceptions,8
-mru,hold_slack_ns,0.004473
+mru,hold_slack_ns,0.01111
 mru,max_delays_ns,0.8
 mru,period_ns,0.909
-mru,power_mw,108.202
-mru,setup_slack_ns,0.051813
+mru,power_mw,108.04
+mru,setup_slack_ns,0.05339
 mru,synth_cells,1216
 mru,timed_endpoints,16578
-mru,wire_length_um,93816.7
+mru,wire_length_um,93212.6
 mru_slice,bench_cycles,392
 mru_slice,bench_first_beat_latency_cycles,9
 mru_slice,bench_resolve_cycles_per_line,4

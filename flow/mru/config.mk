@@ -57,10 +57,20 @@ export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -root_buf BUF
   -sink_clustering_size 24 $(CTS_BOUND_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/mru/post_cts.tcl
-# Hold is repaired 5 ps past the SDC's 5 ps of uncertainty, to B0's 10 ps, and 20 ps past it at the
-# top's own registers (port_hold.tcl, after the tree and after global routing).
+# Hold is repaired 5 ps past the SDC's 5 ps of uncertainty, to B0's 10 ps. Paths from the input
+# ports are repaired further (port_hold.tcl, after the tree and after global routing): from the
+# core_clk inputs 5 ps beyond the 24 ps by which flat timing takes their clock earlier, and from the
+# fabric_clk inputs 13 ps beyond the flow's margin, since routed estimates read these short paths
+# up to 11 ps better than extraction.
 export HOLD_SLACK_MARGIN = 5
-export TOP_HOLD_SLACK_MARGIN = 20
+export CORE_INPUT_HOLD_MARGIN = 30
+export FABRIC_INPUT_HOLD_MARGIN = 18
+
+# GLOBAL ROUTING
+# The hook runs the flow's repair itself, with the router's options for hold repair, which keep it
+# from padding the ends that meet hold.
+export SKIP_INCREMENTAL_REPAIR = 1
+export HOLD_REPAIR_ARGS ?=
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mru/post_global_route.tcl
 
 # FINISHING

@@ -1,6 +1,23 @@
-# HOLD AT THE TOP'S OWN REGISTERS, ON ROUTED ESTIMATES
-# The repair after global routing keeps only the flow's margin, and its slew buffers can take back
-# what the tree's hook gave the top's registers, so the wider margin is restored here.
+# REPAIR ON ROUTED ESTIMATES
+# The flow's own repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR) and run here, so
+# that the router's hold repair takes HOLD_REPAIR_ARGS. On routed estimates that repair can also pad
+# every end that meets hold narrowly, which no limit asks for: in route-top-12 it put 366 buffers on
+# the output streams while no end missed hold.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# HOLD FROM THE INPUT PORTS
+# The flow's repair keeps only the flow's margin, and its slew buffers can take back what the
+# tree's hook gave the port paths, so the wider margins are restored here.
 estimate_parasitics -global_routing
 global_route -start_incremental
 source [file join [file dirname [info script]] port_hold.tcl]
