@@ -75,3 +75,4 @@ route-top-14,mru,route,0.0,0.0,11.0,,0,697.3,7097,64.2
 signoff-writeback-2,mru_writeback,signoff,0.0,0.0,11.5,,0,2053.5,15522,54.8
 signoff-writeback-3,mru_writeback,signoff,0.0,0.0,11.5,,0,2053.5,15522,54.8
 signoff-top-2,mru,signoff,0.0,0.0,11.1,,0,697.3,7097,64.2
+signoff-top-3,mru,signoff,0.0,0.0,11.1,,0,697.3,7097,64.2

@@ -113,3 +113,23 @@ Unchecked
 - Sign-off times the top by the partitions' Liberty views, not flat. The flat figures are in route-top.
 - Power and drop rest on the RAMs' typical view and on the partitions' own runs' power, and are
   estimates.
+
+signoff-top-3
+-------------
+
+With the stale ``mru:levels`` row removed, the same layout (route-top-14) and configuration were run once more
+under the lock, with ``-j 8`` and without ``--record``. It took 33 minutes, most of it in the DRC deck.
+
+::
+
+   SIGNOFF OPEN mru (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   OPEN  ir           0 of 2 items passed, 555 s
+           fail drop/VDD: 2.0011 % (at most 1.2), 14 mV at u_slice2 (61.824, 155.145)
+           fail drop/VSS: 1.9429 % (at most 1.2), 13.6 mV at u_slice0 (61.824, 266.889)
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 61 s
+   PASS  drc          3 of 3 items passed, 1606 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=697.3 power_mw=108.04 setup_slack_ns=0.05339 hold_slack_ns=0.01111
+
+The static drop is the only open item, and it stays listed in ``signoff/pending`` with the cause above.
