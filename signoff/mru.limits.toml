@@ -76,3 +76,7 @@ max = 4.0
 [[goal]]
 figure = "bench_first_beat_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 37000
