@@ -1,6 +1,6 @@
 # Pins go on every second track of each layer, counted from the layer's own grid origin, so that two
 # blocks whose origins differ by a multiple of 0.384 um use the same slots and their wires run straight.
-proc pin_slots {layer_names axis low high} {
+proc pin_slots {layer_names axis low high {keepouts {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set slots {}
@@ -19,19 +19,29 @@ proc pin_slots {layer_names axis low high} {
       if {$position > [ord::microns_to_dbu $high]} {
         break
       }
-      lappend slots [list $position $layer_name]
+      set kept 1
+      foreach {keepout_layer keepout_low keepout_high} $keepouts {
+        if {$keepout_layer eq $layer_name && $position >= [ord::microns_to_dbu $keepout_low]
+            && $position <= [ord::microns_to_dbu $keepout_high]} {
+          set kept 0
+        }
+      }
+      if {$kept} {
+        lappend slots [list $position $layer_name]
+      }
     }
   }
   return [lsort -integer -index 0 $slots]
 }
 
 # Spreads the ports evenly over the slots of one edge, in the order given. An empty name keeps its
-# slot free, so that edges which face each other stay in step.
-proc place_edge_pins {port_names edge layer_names low high} {
+# slot free, so that edges which face each other stay in step. Keep-outs are {layer low high}
+# triples, whose slots are left out.
+proc place_edge_pins {port_names edge layer_names low high {keepouts {}}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set axis [expr {$edge in {west east} ? "y" : "x"}]
-  set slots [pin_slots $layer_names $axis $low $high]
+  set slots [pin_slots $layer_names $axis $low $high $keepouts]
   set count [llength $port_names]
   if {$count > [llength $slots]} {
     utl::error FLW 901 "$count pins do not fit $edge between $low and $high um ([llength $slots] slots)"
@@ -105,11 +115,12 @@ proc slice_control_ports {} {
 }
 
 # East edge of the writeback and the matching stretch of the top's east edge: color and pointer
-# quarters from south to north, with the line headers and the scan outputs at mid-height.
+# quarters from south to north, with the line headers, the mask stream and the scan outputs at
+# mid-height, beside the mask RAMs.
 proc writeback_output_order {scan_outputs} {
   set headers [list color_out_valid {*}[bus_bits color_out_addr 32] {*}[bus_bits color_out_rt 3] \
     {*}[bus_bits color_out_beat 2] color_out_resolved pointer_out_valid {*}[bus_bits pointer_out_addr 32] \
-    {*}[bus_bits pointer_out_rt 3] {*}[bus_bits pointer_out_beat 2] {*}$scan_outputs]
+    {*}[bus_bits pointer_out_rt 3] {*}[bus_bits pointer_out_beat 2] {*}[writeback_mask_order] {*}$scan_outputs]
   set names {}
   for {set quarter 3} {$quarter >= 0} {incr quarter -1} {
     if {$quarter == 1} {
@@ -124,4 +135,13 @@ proc writeback_output_order {scan_outputs} {
 proc writeback_mask_order {} {
   return [list mask_out_valid {*}[bus_bits mask_out_data 128] {*}[bus_bits mask_out_addr 32] \
     {*}[bus_bits mask_out_rt 3] {*}[bus_bits mask_out_max 2] mask_out_grew]
+}
+
+# The mask RAMs block M1 to M4 against the writeback's east edge, so that stretch of the edge takes
+# pins on M6 only, in the writeback and, to keep the slots in step, at the top. Returns the
+# keep-out for an edge whose writeback starts at the given offset.
+proc mask_ram_keepout {offset} {
+  set low [expr {$offset + $::env(WRITEBACK_RAM_Y) - $::env(RAM_HALO)}]
+  set high [expr {$offset + $::env(WRITEBACK_RAM_Y) + $::env(WRITEBACK_RAM_SPAN) + $::env(RAM_HALO)}]
+  return [list M4 $low $high]
 }

@@ -1,6 +1,6 @@
 # TARGETS
 # Utilization is cells, taps and macros over the core, as sign-off counts it, and must lie within
-# 3 points of the target.
+# one point of the target at placement.
 # Pin sides are regular expressions; a later side wins over an earlier one.
 set targets {
   mru_slice {
@@ -12,7 +12,7 @@ set targets {
   }
   mru_writeback {
     utilization 52 top_layer M6 supply_layer M6 chain_max 800 halo RAM_HALO
-    macros {MY MY}
+    macros {R0 R0}
     west {^(slice_|tag_|core_|scan_en|scan_in)}
     east {^(color_out_|pointer_out_|mask_out_|scan_out)}
   }
@@ -90,8 +90,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts [format "utilization %.1f%%" $utilization]
-if {[dict exists $target utilization] && abs($utilization - [dict get $target utilization]) > 3.0} {
-  fail [format "utilization %.1f%% is more than 3 points from %d%%" $utilization [dict get $target utilization]]
+if {[dict exists $target utilization] && abs($utilization - [dict get $target utilization]) > 1.0} {
+  fail [format "utilization %.1f%% is more than one point from %d%%" $utilization [dict get $target utilization]]
 }
 
 # MACROS

@@ -5,8 +5,7 @@ set height [ord::dbu_to_microns [$die dy]]
 set margin $::env(CORE_MARGIN_Y)
 set pitch $::env(SLICE_PITCH)
 set slice_height $::env(SLICE_HEIGHT)
-set writeback_y $::env(TOP_WRITEBACK_Y)
-set stack_bottom [expr {$writeback_y + $::env(WRITEBACK_EXTENSION)}]
+set stack_bottom $::env(TOP_STACK_Y)
 
 # WEST: COLOR DATA AND SLICE SCAN
 # Each quarter takes the slots of its slice's west edge, so the wires through the input buffers run
@@ -56,6 +55,6 @@ place_edge_pins $middle west {M4 M6} [expr {$stack_bottom + $pitch + $slice_heig
 # These take the slots of the writeback's east edge.
 set writeback_scan [lrange [bus_bits scan_out 35] 28 32]
 place_edge_pins [writeback_output_order $writeback_scan] east {M4 M6} \
-  [expr {$stack_bottom + $margin}] [expr {$writeback_y + $::env(WRITEBACK_HEIGHT) - $margin}]
-place_edge_pins [writeback_mask_order] east {M4 M6} [expr {$writeback_y + $margin}] [expr {$stack_bottom - $margin}]
+  [expr {$stack_bottom + $margin}] [expr {$stack_bottom + $::env(WRITEBACK_HEIGHT) - $margin}] \
+  [mask_ram_keepout $stack_bottom]
 

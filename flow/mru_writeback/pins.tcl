@@ -3,15 +3,14 @@ source [file dirname [info script]]/../pins.tcl
 set die [[ord::get_db_block] getDieArea]
 set height [ord::dbu_to_microns [$die dy]]
 set margin $::env(CORE_MARGIN_Y)
-set extension $::env(WRITEBACK_EXTENSION)
 set pitch $::env(SLICE_PITCH)
 set slice_height $::env(SLICE_HEIGHT)
 
 # WEST: SLICE QUARTERS
-# Quarter k faces slice k, which stands 3 - k pitches above the south end of the stack, and takes
+# Quarter k faces slice k, which stands 3 - k pitches above the south end of the strip, and takes
 # the slots of that slice's east edge. Slice 0 alone sends the beat control.
 for {set quarter 0} {$quarter < 4} {incr quarter} {
-  set base [expr {$extension + (3 - $quarter) * $pitch}]
+  set base [expr {(3 - $quarter) * $pitch}]
   set data [lrange [bus_bits slice_data 2048] [expr {512 * $quarter}] [expr {512 * $quarter + 511}]]
   set pointer [lrange [bus_bits slice_pointer 256] [expr {64 * $quarter}] [expr {64 * $quarter + 63}]]
   set count [lrange [bus_bits slice_count 32] [expr {8 * $quarter}] [expr {8 * $quarter + 7}]]
@@ -25,16 +24,12 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
 
 # WEST: MIDDLE CHANNEL
 # The tag, the clock and the scan inputs come through the channel between slices 1 and 2.
-set channel_top [expr {$extension + 2 * $pitch}]
-set channel_bottom [expr {$extension + $pitch + $slice_height}]
+set channel_top [expr {2 * $pitch}]
+set channel_bottom [expr {$pitch + $slice_height}]
 set middle [list core_clk core_reset scan_en {*}[bus_bits scan_in 5] tag_valid {*}[bus_bits tag_addr 32] \
   {*}[bus_bits tag_rt 3] {*}[bus_bits tag_mask_index 7] tag_mask_clear tag_resolved]
 place_edge_pins $middle west {M4 M6} $channel_bottom $channel_top
 
-# EAST: OUTPUT QUARTERS
-place_edge_pins [writeback_output_order [bus_bits scan_out 5]] east {M4 M6} \
-  [expr {$extension + $margin}] [expr {$height - $margin}]
-
-# EAST: MASK STREAM
-# Beside the merge logic, across the strip from the mask RAMs.
-place_edge_pins [writeback_mask_order] east {M4 M6} $margin [expr {$extension - $margin}]
+# EAST: OUTPUT STREAMS
+place_edge_pins [writeback_output_order [bus_bits scan_out 5]] east {M4 M6} $margin [expr {$height - $margin}] \
+  [mask_ram_keepout 0]
