@@ -60,11 +60,20 @@ $(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1))
 endef
 
 # The flow's own Makefile knows which stages are out of date, but not the hooks: FROM=STAGE (such as
-# 3_3_place_gp) starts again at that stage.
+# 3_3_place_gp) starts again at that stage. Each stage is asked for in turn, since the flow cannot
+# go from the netlist to a routed database in one call.
+stage_before = $(or $(word 1,$(subst :, ,$(filter %:$(1),2_floorplan:3_3_place_gp 3_3_place_gp:3_place \
+  3_place:4_cts 4_cts:5_1_grt 5_1_grt:5_route))),1_2_yosys)
+stage_input = $(call results,$(1))/$(if $(filter 1_2_yosys,$(call stage_before,$(2))),1_2_yosys.v,$(call stage_before,$(2)).odb)
+# The stage whose call of the flow makes the step FROM.
+from_stage = $(strip $(if $(filter 2_%,$(FROM)),2_floorplan,$(if $(filter 3_1% 3_2% 3_3%,$(FROM)),3_3_place_gp,\
+  $(if $(filter 3_%,$(FROM)),3_place,$(if $(filter 4_%,$(FROM)),4_cts,$(if $(filter 5_1%,$(FROM)),5_1_grt,\
+  $(if $(filter 5_%,$(FROM)),5_route)))))))
+
 # $(1) level, $(2) stage
 define stage_rule
-$(call results,$(1))/$(2).odb: $(call results,$(1))/1_2_yosys.v FORCE
-	$(if $(FROM),rm -f $(call results,$(1))/$(FROM).odb)
+$(call results,$(1))/$(2).odb: $(call stage_input,$(1),$(2)) FORCE
+	$(if $(filter $(2),$(from_stage)),rm -f $(call results,$(1))/$(FROM).odb)
 	$(call orfs,$(1)) $$@
 	if [ $$@ -nt $$(@:.odb=.def) ]; then \
 	  ODB_FILE=$$@ DEF_FILE=$$(@:.odb=.def) VERILOG_FILE=$$(@:.odb=.v) $(LAYOUT) scripts/write_views.tcl; fi
@@ -204,3 +213,4 @@ ci-flow: $(call results,mru_slice)/3_place.odb
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
