@@ -246,31 +246,110 @@ mostly the one buffer that every port gets (4,977 of 6,543 placed cells).
 Floorplan
 ---------
 
-Utilization is counted as sign-off counts it, with cells, taps and macros over the core. A partition's placed cell
-area is taken as its synthesized area plus 0.073 um2 a flop for the scan swap, 5% for repair and one ``BUFx2``
-a port.
+Utilization is counted as sign-off counts it, with cells, taps and macros over the core. The specification asks
+for 52% at placement, and the floorplan check holds each partition to within one point of it. Each outline is
+sized from the frozen netlist's placement (RTL at commit 14e0485), and the specification caps each die area.
 
-- Slice: 2,353 um2 of cells and 281 um2 of RAM give a 5,114 um2 core at 52%. At about 2:1 that is 188 rows by
-  1,880 sites, a 101.52 x 50.76 um core, and a 103.68 x 51.84 um die. The RAM stands against the north edge
-  at x = 30.24 um, unflipped, with its pins facing west into the decode logic and clear of both pin edges. The
-  fill port enters on the north edge just west of the RAM. Inputs are on the west edge and outputs on the east,
-  on M4 and M6, together with the scan ports on the west edge.
-- Stack: slices are placed 56.064 um apart, which leaves channels of 4.224 um. All partition origins are
-  multiples of 0.384 um, so facing pins fall on the same tracks.
-- Writeback: a strip on the east side of the stack, 3.072 um away, whose west pins for quarter k lie level with
-  slice k's east pins. Its die is 19.008 x 291.456 um with a 16.848 um wide core. The strip runs 71.424 um past
-  the south end of the stack, where the two mask RAMs stand one above the other against its west edge, turned
-  so that their pins face east into the merge logic and the mask pins. Side by side, as first planned, the two
-  RAMs set the strip's width at 23.76 um of core and left it at 41% utilization, so we stacked them to reach
-  52%. The RAMs still stand clear of every pin edge that faces a slice (review case R10).
-- Top: 148.8 x 297.984 um. A 9.984 um west strip holds the ingress, the input buffers and the fill side, then
-  come the stack, the channel, the writeback and a 13.056 um east strip for the output buffers. A 4.608 um
-  margin above slice 0 carries its fill port. South of the stack, beside the writeback's extension, about
-  104 x 71 um is left for the top's own logic and the supply mesh.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells, taps and RAMs
+     - Core at 52%
+     - Die
+     - Die area, cap
+   * - ``mru_slice``
+     - 2,819 um2 (place-slice-4)
+     - 5,421 um2
+     - 108.672 x 51.84 um
+     - 5,634 of 5,750 um2
+   * - ``mru_writeback``
+     - 2,504 um2 (place-writeback-4)
+     - 4,815 um2
+     - 24.192 x 220.032 um
+     - 5,323 of 5,450 um2
+   * - ``mru``
+     - partitions as macros
+     - 
+     - 158.976 x 226.56 um
+     - 36,018 of 37,000 um2
+
+- Slice: the height stays at 51.84 um (188 rows, and 135 pin slots of 0.384 um shared with the writeback), so
+  the width carries the growth from the first estimate of 2,353 um2 of cells to the 2,508 um2 that the frozen
+  netlist places. 1,972 sites give a 106.49 x 50.76 um core and 52.2% at placement. The die is 283 slots wide,
+  so the writeback's origin stays on the 0.384 um grid. The RAM stands against the north edge at x = 30.24 um,
+  unflipped, with its pins facing west into the decode logic and clear of both pin edges. The fill port enters
+  on the north edge just west of the RAM. Inputs are on the west edge and outputs on the east, on M4 and M6,
+  together with the scan ports on the west edge.
+- Stack: slices are placed 56.064 um apart, which leaves channels of 4.224 um, and the stack is 220.032 um tall.
+  All partition origins are multiples of 0.384 um, so facing pins fall on the same tracks.
+- Writeback: a strip exactly as tall as the stack, 3.072 um east of it, whose west pins for quarter k lie level
+  with slice k's east pins. 810 rows of 408 sites give a 22.03 x 218.7 um core and 51.5% at placement. The two
+  mask RAMs stand one above the other against the east core edge, 34.56 um apart and centred on the channel
+  between slices 1 and 2 (75.6 to 143.76 um), with their pins facing west. There the tag enters from the middle
+  channel, the counts of all four quarters meet, and the merge logic sits west of the RAMs with about 11.6 um of
+  rows beside them. The west edge, which faces the slices, stays clear of them (review case R10). Over the RAMs
+  the east edge takes pins on M6 only, and the line headers and the mask stream leave there, beside the merge
+  logic. The output quarters keep M4 and M6 above and below. An earlier layout stacked the RAMs in a 71.4 um
+  extension south of the stack, which left about 104 x 71 um of the top empty.
+- Top: 158.976 x 226.56 um. A 9.984 um west strip holds the ingress, the input buffers and the fill side, then
+  come the stack, the channel, the writeback and a 13.056 um east strip for the output buffers. The stack starts
+  1.92 um above the core's south edge, and a 4.608 um margin above slice 0 carries its fill port.
 
 The partitions block M1 to M6 over their whole area and the top's M7 runs north to south, so no top signal
 crosses the writeback. The output credits therefore enter on the west edge in the channel between slices 1 and
 2, with ``scan_en``, the writeback's scan inputs and the top's own chains.
+
+Power grid and static drop
+--------------------------
+
+The specification splits the static drop into 0.8% for each partition's own grid and 1.2% for the top, from the
+bumps to each partition's supply pins. The bump pattern is the chip's: rows 21.6 um apart alternate between the
+rails, each row has a bump on every sixth M9 strap of its rail (43.2 um apart), the next row of that rail is
+shifted by 21.6 um, and each 16 um pad is taken as three points 6 um apart on the strap beneath it.
+``scripts/bumps.py`` writes the points for the top's outline.
+
+The drop analysis joins each partition's current at the middle of each of its M6 supply pins. Those pins are
+the partition's M6 straps, 0.288 um wide (1.32 ohm/um at 0.38 ohm a square), a VDD and VSS pair every 5.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Power (own run)
+     - Current
+     - VDD pins
+     - Current a pin
+   * - ``mru_slice``
+     - 20.3 mW
+     - 29 mA
+     - 10
+     - 2.9 mA
+   * - ``mru_writeback``
+     - 22.2 mW
+     - 32 mA
+     - 41
+     - 0.8 mA
+
+The first layout crossed the partitions with the core's M7 pairs every 10.8 um, and a slice pin's middle lay up
+to 4 um from the nearest via. That gave 2.9 mA x 1.32 ohm/um x 4 um / 2 (current leaving both ways), about
+8 mV of 14 mV, and the top read 2.0% against 1.2%. The grid now has:
+
+- M7 straps over each partition, from a grid of the top's own for each partition, a pair every 2.6 um. One VSS
+  and one VDD strap, each 0.544 um wide, have their inner edges 0.1 um either side of the partition's centre
+  line. A pin's middle is then 0.1 um from the edge of a strap of its net, which bounds the drop along the pin
+  to 2.9 mA x 1.32 ohm/um x 0.1 um, 0.4 mV, and the 28-cut via array (0.29 ohm) adds at most 0.8 mV. For a current spread along the pin the worst point between straps drops 0.02 mV. The pitch keeps
+  every strap at least 0.85 um from the partition's west and east edges, whose pins the router reaches from M7.
+- M8 straps 0.48 um wide and 0.04 um apart, which the deck allows below 0.5 um of width, against 1 um of
+  spacing for wider straps. The mesh then covers 92% of M8 instead of 67%.
+- The core's M7 pairs every 10.8 um over the strips and channels, with the M9 straps unchanged, since each bump
+  needs a strap of its rail beneath it.
+
+A quick analysis of the floorplan's grid with the partitions at their own runs' power gave 0.91% (VDD) and
+1.04% (VSS), with the worst points at slices 0 and 3, the ends of the stack farthest from a bump row of that
+rail. The M8 density was the largest single step (VSS 1.16% to 1.04%). Twice as many partition supply pins
+(a pair every 2.7 um) changed nothing in that analysis and cost the slice 14 ps of setup, so the partitions
+keep a pair every 5.4 um. The sign-off figures are in the run records.
 
 Partition budgets
 -----------------

@@ -39,6 +39,7 @@ lib = { slow = "build/mru_writeback/final/mru_writeback_slow.lib", typical = "bu
 # and the next row of the rail shifted by 21.6 um. Each bump is a 16 um pad, taken as three
 # points 6 um apart along the strap beneath it. The partitions count with their own runs' power.
 [power]
+# Written by scripts/bumps.py from flow/floorplan.mk.
 sources.VDD = [
   ["M9", 8.68, 13.2], ["M9", 8.68, 19.2], ["M9", 8.68, 25.2],
   ["M9", 51.88, 13.2], ["M9", 51.88, 19.2], ["M9", 51.88, 25.2],
@@ -58,36 +59,28 @@ sources.VDD = [
   ["M9", 51.88, 186.0], ["M9", 51.88, 192.0], ["M9", 51.88, 198.0],
   ["M9", 95.08, 186.0], ["M9", 95.08, 192.0], ["M9", 95.08, 198.0],
   ["M9", 138.28, 186.0], ["M9", 138.28, 192.0], ["M9", 138.28, 198.0],
-  ["M9", 30.28, 229.2], ["M9", 30.28, 235.2], ["M9", 30.28, 241.2],
-  ["M9", 73.48, 229.2], ["M9", 73.48, 235.2], ["M9", 73.48, 241.2],
-  ["M9", 116.68, 229.2], ["M9", 116.68, 235.2], ["M9", 116.68, 241.2],
-  ["M9", 8.68, 272.4], ["M9", 8.68, 278.4], ["M9", 8.68, 284.4],
-  ["M9", 51.88, 272.4], ["M9", 51.88, 278.4], ["M9", 51.88, 284.4],
-  ["M9", 95.08, 272.4], ["M9", 95.08, 278.4], ["M9", 95.08, 284.4],
-  ["M9", 138.28, 272.4], ["M9", 138.28, 278.4], ["M9", 138.28, 284.4],
 ]
 sources.VSS = [
-  ["M9", 26.68, 34.8], ["M9", 26.68, 40.8], ["M9", 26.68, 46.8],
-  ["M9", 69.88, 34.8], ["M9", 69.88, 40.8], ["M9", 69.88, 46.8],
-  ["M9", 113.08, 34.8], ["M9", 113.08, 40.8], ["M9", 113.08, 46.8],
-  ["M9", 5.08, 78.0], ["M9", 5.08, 84.0], ["M9", 5.08, 90.0],
-  ["M9", 48.28, 78.0], ["M9", 48.28, 84.0], ["M9", 48.28, 90.0],
-  ["M9", 91.48, 78.0], ["M9", 91.48, 84.0], ["M9", 91.48, 90.0],
-  ["M9", 134.68, 78.0], ["M9", 134.68, 84.0], ["M9", 134.68, 90.0],
-  ["M9", 26.68, 121.2], ["M9", 26.68, 127.2], ["M9", 26.68, 133.2],
-  ["M9", 69.88, 121.2], ["M9", 69.88, 127.2], ["M9", 69.88, 133.2],
-  ["M9", 113.08, 121.2], ["M9", 113.08, 127.2], ["M9", 113.08, 133.2],
-  ["M9", 5.08, 164.4], ["M9", 5.08, 170.4], ["M9", 5.08, 176.4],
-  ["M9", 48.28, 164.4], ["M9", 48.28, 170.4], ["M9", 48.28, 176.4],
-  ["M9", 91.48, 164.4], ["M9", 91.48, 170.4], ["M9", 91.48, 176.4],
-  ["M9", 134.68, 164.4], ["M9", 134.68, 170.4], ["M9", 134.68, 176.4],
-  ["M9", 26.68, 207.6], ["M9", 26.68, 213.6], ["M9", 26.68, 219.6],
-  ["M9", 69.88, 207.6], ["M9", 69.88, 213.6], ["M9", 69.88, 219.6],
-  ["M9", 113.08, 207.6], ["M9", 113.08, 213.6], ["M9", 113.08, 219.6],
-  ["M9", 5.08, 250.8], ["M9", 5.08, 256.8], ["M9", 5.08, 262.8],
-  ["M9", 48.28, 250.8], ["M9", 48.28, 256.8], ["M9", 48.28, 262.8],
-  ["M9", 91.48, 250.8], ["M9", 91.48, 256.8], ["M9", 91.48, 262.8],
-  ["M9", 134.68, 250.8], ["M9", 134.68, 256.8], ["M9", 134.68, 262.8],
+  ["M9", 5.08, 34.8], ["M9", 5.08, 40.8], ["M9", 5.08, 46.8],
+  ["M9", 48.28, 34.8], ["M9", 48.28, 40.8], ["M9", 48.28, 46.8],
+  ["M9", 91.48, 34.8], ["M9", 91.48, 40.8], ["M9", 91.48, 46.8],
+  ["M9", 134.68, 34.8], ["M9", 134.68, 40.8], ["M9", 134.68, 46.8],
+  ["M9", 26.68, 78.0], ["M9", 26.68, 84.0], ["M9", 26.68, 90.0],
+  ["M9", 69.88, 78.0], ["M9", 69.88, 84.0], ["M9", 69.88, 90.0],
+  ["M9", 113.08, 78.0], ["M9", 113.08, 84.0], ["M9", 113.08, 90.0],
+  ["M9", 156.28, 78.0], ["M9", 156.28, 84.0], ["M9", 156.28, 90.0],
+  ["M9", 5.08, 121.2], ["M9", 5.08, 127.2], ["M9", 5.08, 133.2],
+  ["M9", 48.28, 121.2], ["M9", 48.28, 127.2], ["M9", 48.28, 133.2],
+  ["M9", 91.48, 121.2], ["M9", 91.48, 127.2], ["M9", 91.48, 133.2],
+  ["M9", 134.68, 121.2], ["M9", 134.68, 127.2], ["M9", 134.68, 133.2],
+  ["M9", 26.68, 164.4], ["M9", 26.68, 170.4], ["M9", 26.68, 176.4],
+  ["M9", 69.88, 164.4], ["M9", 69.88, 170.4], ["M9", 69.88, 176.4],
+  ["M9", 113.08, 164.4], ["M9", 113.08, 170.4], ["M9", 113.08, 176.4],
+  ["M9", 156.28, 164.4], ["M9", 156.28, 170.4], ["M9", 156.28, 176.4],
+  ["M9", 5.08, 207.6], ["M9", 5.08, 213.6], ["M9", 5.08, 219.6],
+  ["M9", 48.28, 207.6], ["M9", 48.28, 213.6], ["M9", 48.28, 219.6],
+  ["M9", 91.48, 207.6], ["M9", 91.48, 213.6], ["M9", 91.48, 219.6],
+  ["M9", 134.68, 207.6], ["M9", 134.68, 213.6], ["M9", 134.68, 219.6],
 ]
 
 # PORT BUDGETS

@@ -59,7 +59,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/mru/post_cts.tcl
 # Hold is repaired 5 ps past the SDC's 5 ps of uncertainty, to B0's 10 ps. Paths from the input
 # ports are repaired further (port_hold.tcl, after the tree and after global routing): from the
-# core_clk inputs 5 ps beyond the 24 ps by which flat timing takes their clock earlier, and from the
+# core_clk inputs 15 ps beyond the 15 ps by which flat timing takes their clock earlier, which
+# covers B0's 5 ps of extra uncertainty with 10 ps to spare, and from the
 # fabric_clk inputs 13 ps beyond the flow's margin, since routed estimates read these short paths
 # up to 11 ps better than extraction.
 export HOLD_SLACK_MARGIN = 5

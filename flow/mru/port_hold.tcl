@@ -1,7 +1,9 @@
 # HOLD FROM THE INPUT PORTS
 # Port delays count from the mean clock arrival. At the fast corner the mean core_clk arrival over
-# every register of the unit, which flat timing takes, lies about 24 ps ahead of the mean over the
-# top's registers, so paths from the core_clk inputs to the top's registers get a wider hold margin.
+# every register of the unit, which flat timing takes, lies about 15 ps ahead of the mean over the
+# top's registers (paths from the core_clk inputs read 15.2 ps less hold slack flat than alone on
+# the compact floorplan), so paths from the core_clk inputs to the top's registers get a wider hold
+# margin.
 # Flat timing puts the mean fabric_clk arrival about 5 ps later instead, but the fabric inputs
 # still need more than the flow's margin, because the estimates read these short paths, and the
 # slices' scan inputs behind them, up to 11 ps better than extraction.

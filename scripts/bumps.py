@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Writes the bump points of the top's drop analysis, as the [power] sources of signoff/mru.toml."""
+import re
+import sys
+
+# BUMP PATTERN
+# Rows 21.6 um apart alternate between the rails, so each rail has a row every 43.2 um. A row has a
+# bump on every sixth M9 strap of its rail (43.2 um apart), and the next row of the rail is shifted
+# by three straps. A 16 um pad is taken as three points 6 um apart along the strap beneath it.
+ROW_PITCH = 43.2
+BUMP_PITCH = 43.2
+STRAP_PITCH = 7.2
+FIRST_ROW = {"VDD": 19.2, "VSS": 40.8}
+FIRST_STRAP = {"VDD": 8.68, "VSS": 5.08}
+PAD_POINTS = (-6.0, 0.0, 6.0)
+STRAP_HALF_WIDTH = 1.0
+
+
+def floorplan(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"export (\w+) = ([\d.]+)\s*$", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+    return values
+
+
+def points(rail, right, top, bottom=0.54):
+    rows = []
+    row = 0
+    while True:
+        y = FIRST_ROW[rail] + row * ROW_PITCH
+        if y + PAD_POINTS[-1] > top:
+            break
+        shift = (row % 2) * 3 * STRAP_PITCH
+        x = FIRST_STRAP[rail] + shift
+        while x + STRAP_HALF_WIDTH <= right:
+            if y + PAD_POINTS[0] >= bottom:
+                rows.append([(x, y + offset) for offset in PAD_POINTS])
+            x += BUMP_PITCH
+        row += 1
+    return rows
+
+
+def main():
+    values = floorplan(sys.argv[1] if len(sys.argv) > 1 else "flow/floorplan.mk")
+    right = values["TOP_CORE_RIGHT"]
+    top = values["TOP_CORE_TOP"]
+    print("# Written by scripts/bumps.py from flow/floorplan.mk.")
+    for rail in ("VDD", "VSS"):
+        print(f"sources.{rail} = [")
+        for bump in points(rail, right, top):
+            print("  " + " ".join(f'["M9", {x:.2f}, {y:.1f}],' for x, y in bump))
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
