@@ -1212,40 +1212,75 @@ module mru_tb;
     add_line(stimulus.new_line(rt, stimulus.random_range(0, 127), 1'b0, 0), 0);
   endfunction
 
-  // Lines of one mode on the given targets, back to back
-  function automatic void phase_lines(ref tb_line phase [$], input int count, input int first_rt);
-    for (int number = 0; number < count; number++) begin
+  // Fisher-Yates shuffle on the bench's own generator
+  function automatic void shuffle_indices(ref int indices [$]);
+    for (int place = indices.size() - 1; place > 0; place--) begin
+      int other;
+      int held;
+      other = stimulus.random_range(0, place);
+      held = indices[place];
+      indices[place] = indices[other];
+      indices[other] = held;
+    end
+  endfunction
+
+  // Lines of one mode on targets first_rt to first_rt + 3, back to back, one for each mask index given.
+  // A line whose index came earlier in the phase never clears, so it merges into the entry that line left.
+  function automatic void phase_lines(ref tb_line phase [$], input int indices [$], input int first_rt);
+    bit seen [ENTRIES];
+    foreach (indices[number]) begin
       tb_line line;
-      line = stimulus.new_line(first_rt + stimulus.random_range(0, 3), stimulus.random_range(0, 127), stimulus.chance(25), 0);
+      bit     clear;
+      clear = stimulus.chance(25) && !seen[indices[number]];
+      line = stimulus.new_line(first_rt + stimulus.random_range(0, 3), indices[number], clear, 0);
+      seen[indices[number]] = 1'b1;
       add_line(line, 0);
       phase.push_back(line);
     end
   endfunction
 
+  function automatic real cycles_per_line(tb_line phase [$], int first);
+    return real'(phase[phase.size() - 1].first_out_cycle - phase[first].first_out_cycle) / real'(phase.size() - 1 - first);
+  endfunction
+
   // TESTS
   task automatic test_workload();
+    localparam int MASK_USES = 2;
+    localparam int WARM_UP_LINES = 16;
+    int     save_indices [$];
+    int     resolve_indices [$];
     tb_line save_phase [$];
     tb_line resolve_phase [$];
+    int     lines;
     int     start;
     int     latency;
     int     longest;
-    real    save_rate;
-    real    resolve_rate;
     partner_rate = 1;
     set_sinks(1, 1, 1'b0);
+
+    // Every mask entry twice, in shuffled order
+    for (int round = 0; round < MASK_USES; round++)
+      for (int index = 0; index < ENTRIES; index++)
+        save_indices.push_back(index);
+    shuffle_indices(save_indices);
+    foreach (save_indices[number])
+      resolve_indices.push_back(stimulus.random_range(0, ENTRIES - 1));
+
     for (int rt = 4; rt < 8; rt++)
       add_packet(rt, 1'b1, 0);
-    phase_lines(save_phase, 40, 0);
-    phase_lines(resolve_phase, 40, 4);
+    phase_lines(save_phase, save_indices, 0);
+    phase_lines(resolve_phase, resolve_indices, 4);
+    lines = save_phase.size() + resolve_phase.size();
     start = core_cycle;
     partner_planes = build_planes;
     build_planes.delete();
     power_on();
+
     // Cache starts eight planes behind
     while (partner_planes_started < 8 && core_cycle - start < 400)
       step();
     send_beats();
-    wait_drained(3000, "workload");
+    wait_drained(4 * BEATS_PER_LINE * lines, "workload");
     wait_fill_credits(200);
 
     longest = 0;
@@ -1254,12 +1289,9 @@ module mru_tb;
       if (latency > longest)
         longest = latency;
     end
-    save_rate = real'(save_phase[save_phase.size() - 1].first_out_cycle - save_phase[0].first_out_cycle)
-                / real'(save_phase.size() - 1);
-    resolve_rate = real'(resolve_phase[resolve_phase.size() - 1].first_out_cycle - resolve_phase[0].first_out_cycle)
-                   / real'(resolve_phase.size() - 1);
-    $display("FIGURE save_cycles_per_line %0.3f", save_rate);
-    $display("FIGURE resolve_cycles_per_line %0.3f", resolve_rate);
+    // Rates leave out the first 16 lines of each phase, which hold the start-up and the change of mode
+    $display("FIGURE save_cycles_per_line %0.3f", cycles_per_line(save_phase, WARM_UP_LINES));
+    $display("FIGURE resolve_cycles_per_line %0.3f", cycles_per_line(resolve_phase, WARM_UP_LINES));
     $display("FIGURE first_beat_latency_cycles %0d", longest);
   endtask
 
