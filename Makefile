@@ -22,6 +22,7 @@ include tools/checks.mk
 include checks/checks.mk
 include checks/flat.mk
 include checks/signoff.mk
+include scripts/handoff.mk
 include flow/floorplan.mk
 export FLOW_HOME
 OPENROAD ?= openroad -no_init -exit
@@ -196,7 +197,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call final,$(level))/$(level).png: $(call
   QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ $(OPENROAD) -gui scripts/picture.tcl))
 picture-final-mru: $(call final,mru)/mru.png
 $(call final,mru)/mru.png: $(call final,mru)/mru.def
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ EXTRA_LEFS="$(PARTITION_LEFS)" \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ EXTRA_LEFS="$(PARTITION_LEFS)" LAYERS="M5 M6 M7" \
 	  $(OPENROAD) -gui scripts/picture.tcl
 
 # CI

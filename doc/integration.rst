@@ -1,58 +1,117 @@
 Integration notes
 =================
 
-These notes list what the chip must provide around one ``mru`` and what it can rely on. The port behaviour
-itself is specified in the Interface document.
+The chip places one ``mru`` in each render-backend cluster. The unit is delivered as a hardened block with its
+own supply mesh, in two revisions: A0, and B0, which is an ECO of A0 under tighter hold and slew rules. Inside
+it, ``mru_slice`` (placed four times as ``u_slice0`` to ``u_slice3``) and ``mru_writeback`` (``u_writeback``)
+are hardened partitions, and their views are delivered as well, so that the chip can time the unit flat. The
+outline of every level is given in the Lunette-MRU plan, section Floorplan. The behaviour at the ports is
+specified in the Interface document, and these notes add what the chip must provide around the unit.
 
 Clocks
 ------
 
-- ``core_clk`` at 1.1 GHz (0.909 ns) and ``fabric_clk`` at 1.25 GHz (0.8 ns), asynchronous to each other.
-  Every crossing inside the unit goes through a two-flop synchronizer or is qualified by one.
-- ``core_clk`` enters at the west edge at mid-height and ``fabric_clk`` on the west edge beside the fill port.
-  The unit's timing views give the insertion delay of each clock pin, and the chip's tree must balance against
-  them.
-- In scan shift both clock ports run at 10 ns and ``scan_en`` is high. ``scan_en`` must be low in functional
-  operation, and it must reach the unit through a buffer tree of the chip's own.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source at the chip
+     - Pin
+   * - ``core_clk``
+     - 0.909 ns (1.1 GHz)
+     - the cluster's core clock, which must also clock the color cache's port and the downstream of the three
+       output streams
+     - west edge, in the channel between slices 1 and 2
+   * - ``fabric_clk``
+     - 0.8 ns (1.25 GHz)
+     - the clock of the metadata cache's fill link
+     - west edge, north of slice 0, beside the fill link's control pins
+
+- The two clocks are asynchronous to each other, and the unit assumes no phase relation between them. Every
+  crossing inside it goes through a two-flop synchronizer.
+- Each level's timing view carries the insertion delay of its clock pins (``min_clock_tree_path`` and
+  ``max_clock_tree_path``) and was written with no source latency. The chip's tree must balance the registers
+  that face the unit against that delay, because the port budgets count from the mean clock arrival at the
+  unit's port registers.
+- The unit is closed with 27 ps of setup uncertainty on both clocks and 5 ps (A0) or 10 ps (B0) of hold
+  uncertainty. Jitter and skew at its clock pins beyond these are not covered.
+- In scan shift both clock pins run at 10 ns with ``scan_en`` high. In functional operation ``scan_en`` must be
+  held low.
 
 Resets
 ------
 
-- ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Each must stay low for at least 4 cycles
-  of both clocks, so that both domains see it through their synchronizers.
-- Either reset empties the pointer queue in both domains. After any reset the chip must restart the color
-  cache's flush and the metadata cache's flush together.
-- The downstream of the three output streams must be reset with ``core_rst_n``. After reset it holds its whole
-  buffer free and sends no credits until it has received beats.
-- After a fabric reset alone, the color cache must complete a line whose first beat was taken before it
-  restarts the flush. After a core reset it restarts at once, because the unit has dropped the line.
+``core_rst_n`` and ``fabric_rst_n`` are active low and need no timing relation to either clock. Each pin is
+sampled by a two-flop synchronizer in its own domain and reaches the logic as a registered synchronous reset,
+so a reset only acts while the clocks run.
 
-Credits
--------
+- Both clocks must run while either reset is low, and each reset must stay low for at least 4 cycles of both
+  clocks (3.64 ns with the functional clocks, 40 ns with the shift clocks).
+- At power-up both resets are asserted. They may be released in either order, because each domain leaves its
+  queue reset only after it has seen the other domain's.
+- After power-up the outputs are undefined until their clock has sampled the domain's reset low on four edges,
+  so the chip must not act on them before that.
+- The downstream of the three output streams must be reset with ``core_rst_n``. After that reset it holds its
+  whole depth free and sends no credits until it has received beats.
+- After any reset the chip restarts the color cache's and the metadata cache's flushes together. After a
+  fabric reset alone, the color cache first completes a line whose first beat was taken, and restarts once
+  ``pointer_fill_link_up`` has fallen and risen again. After a core reset alone the unit has dropped the line,
+  and the cache restarts at once.
 
-- The three output credit counters start at the downstream buffer depths, which are set in ``mru_pkg``. The
-  downstream buffers must be at least that deep, and deeper buffers need a matching change in the package.
-- With the depths in the Interface document and a downstream that returns each credit in the cycle after the
-  beat arrives, the unit sustains one line every 4 cycles. Fewer credits or a slower return lower the rate and
-  never lose data.
-- Credits are one-cycle pulses, one per freed buffer entry, and may arrive in any cycle.
+What each reset alone clears is listed in the Interface document, section Resets.
+
+Output credits
+--------------
+
+The three output streams have no ready. The unit counts the free entries of each downstream buffer, and each
+counter starts at the depth below when core reset ends. The downstream buffers must be at least that deep.
+These depths are the minimum for one line every 4 cycles with a downstream that returns each credit in the
+cycle after the beat arrives. A slower return lowers the rate and never loses a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Depth
+     - Parameter in ``mru_pkg``
+   * - color
+     - 12
+     - ``COLOR_OUT_CREDITS``
+   * - pointer
+     - 12
+     - ``POINTER_OUT_CREDITS``
+   * - mask
+     - 3
+     - ``MASK_OUT_CREDITS``
+
+A credit is a one-cycle pulse for each entry freed, in any cycle after the beat was received, including a cycle
+in which the unit sends a beat. The downstream never sends credits that it has not received beats for. A deeper
+buffer needs the same depth in the package, or its extra entries stay unused.
 
 Pointer fill link
 -----------------
 
-- The metadata cache sends one plane of four beats for each data line in the color stream's line order and
-  none for configuration packets. Nothing in the unit checks the pairing, which is by position alone.
-- While ``pointer_fill_link_up`` is low the partner holds its credit count at zero and sends nothing. When it
-  sees it high, it sets the count to 32. It uses one credit a plane.
-- When ``pointer_fill_link_up`` falls, the partner discards its current plane and every plane not yet sent. It
-  resumes with beat 0 of the restarted flush's first plane.
-- To keep one line every 4 core cycles, fill beats must arrive on at least 88% of fabric cycles during a
-  flush.
+- The metadata cache sends exactly one plane of four fill beats for each data line, in the color stream's line
+  order, and none for configuration packets. Planes are paired with lines by position alone, and nothing in the
+  unit checks the pairing.
+- While ``pointer_fill_link_up`` is low the partner holds its credit count at zero and sends nothing. It sets
+  the count to 32 as soon as it sees the pin high, starts a plane only with a credit in hand and uses one credit
+  a plane. A beat may go in the first cycle that the pin is high.
+- When ``pointer_fill_link_up`` falls, the partner discards its current plane and every plane not yet sent.
+  After the pin rises again it waits for the flush to restart and begins with beat 0 of that flush's first
+  plane.
+- To keep one line every 4 core cycles, fill beats must arrive on at least 88% of fabric cycles during a flush.
 
-Port timing
------------
+Ports
+-----
 
-The budgets below are the specification's, measured from the mean clock arrival at the unit's port registers.
+The port budgets are the specification's, and they count from the mean clock arrival at the unit's port
+registers. The outside delay is the part of
+the period that the chip's own path may take: to an input pin after the clock, or from an output pin to the
+chip's register before the next clock. The minimum is 0 on every port. An input may change from the mean
+arrival on, and an output is held only until then, so the chip's register that captures it must find its hold
+margin on its own path.
 
 .. list-table::
    :header-rows: 1
@@ -66,21 +125,203 @@ The budgets below are the specification's, measured from the mean clock arrival 
    * - ``pointer_fill_valid``, ``pointer_fill_data``, ``pointer_fill_link_up``
      - fabric
      - 400 ps
-   * - ``*_credit`` (the three output credits and ``pointer_fill_credit``)
-     - core, fabric
+   * - ``color_out_credit``, ``pointer_out_credit``, ``mask_out_credit``
+     - core
+     - 410 ps
+   * - ``pointer_fill_credit``
+     - fabric
      - 410 ps
    * - ``color_out_*``, ``pointer_out_*``, ``mask_out_*``
      - core
      - 455 ps
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - the chain's clock
+     - 320 ps
    * - every port in scan shift
      - both at 10 ns
      - 4 ns
 
-Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to carry 10 fF. Every port has its own
-buffer inside the unit.
+Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R`` and outputs as loaded with 10 fF. Every port has a
+buffer of its own inside the unit.
+
+Every signal pin is on the west or the east edge, on M4 and M6, and most groups stand level with the partition
+that uses them. The exact positions are in the hand-off LEF. Slice 0 is the northernmost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``color_in_data[512k +: 512]``, ``scan_in[7k +: 7]``, ``scan_out[7k +: 7]``
+     - west
+     - level with slice k
+   * - ``pointer_fill_data[64k +: 64]``
+     - west
+     - in the channel north of slice k
+   * - ``fabric_clk``, ``fabric_rst_n``, ``pointer_fill_valid``, ``pointer_fill_link_up``,
+       ``pointer_fill_credit``
+     - west
+     - with the fill quarter of slice 0, near the north edge
+   * - ``core_clk``, ``core_rst_n``, ``color_in_valid``, ``color_in_ready``, ``color_in_config``,
+       ``color_in_rt``, ``color_in_addr``, ``color_in_mask_index``, ``color_in_mask_clear``, the three output
+       credits, ``scan_en``, ``scan_in[34:28]``, ``scan_out[34:33]``
+     - west
+     - in the channel between slices 1 and 2
+   * - ``color_out_data[512k +: 512]``, ``pointer_out_data[64k +: 64]``
+     - east
+     - level with slice k
+   * - valids and headers of the color and pointer streams, ``mask_out_*``, ``scan_out[32:28]``
+     - east
+     - mid-height, between quarters 1 and 2
+
+Over the stretch of the east edge beside the writeback's mask RAMs, pins are on M6 alone. The top's abstract
+blocks every layer from M1 to M9 over the whole outline, so no chip wire crosses the unit.
 
 Power
 -----
 
-The top's share of the static IR-drop limit is 1.2% and each partition's is 0.8%, since their drops add.
-Each RAM is taken at 2.0 mW. The supply mesh on M8 and M9 must be fed at the chip's bump positions.
+The specification's limit of 2% static drop per rail is divided between the levels, because a partition's drop
+adds to the top's at its supply pins. The top's straps are set in ``flow/pdn_top.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Share of the drop
+   * - ``mru``
+     - ``VDD`` and ``VSS`` on M9, 2 um straps running north to south in pairs every 7.2 um
+     - 1.2%
+   * - ``mru_slice``
+     - ``VDD`` and ``VSS`` on M6
+     - 0.8%
+   * - ``mru_writeback``
+     - ``VDD`` and ``VSS`` on M6
+     - 0.8%
+
+Each RAM is counted at 2.0 mW. In the top's sign-off on the A0 layout of run signoff-top-2
+(``runs/signoff-top.rst``) the whole unit drew 108 mW at the typical corner, which is an estimate because it
+rests on the RAMs' typical view.
+
+The drop analysis feeds the top's M9 straps at bump positions alone, so the chip's bump map must be at least as
+dense over the unit as this pattern:
+
+- bump rows run east to west, 21.6 um apart, and alternate between VDD and VSS, so each rail has a row every
+  43.2 um
+- within a row a bump stands on every sixth M9 strap of its rail (43.2 um apart), and the rail's next row is
+  shifted by 21.6 um
+- each bump is a 16 um pad, taken as three points 6 um apart along the strap beneath it
+
+The coordinates follow the floorplan and stand in ``signoff/mru.toml`` under ``[power]``. The analysis holds
+each point at the supply voltage, so the drop in the bumps and the package is the chip's. On the layout of
+signoff-top-3 the top read 2.00% on VDD and 1.94% on VSS against its 1.2%, most of it in how the analysis
+feeds the partitions' M6 pins. That check is open and listed in ``signoff/pending``.
+
+RAM models
+----------
+
+The six RAMs are the kit's ``fakeregfile_128x64``, which comes with a typical Liberty view only and no layout.
+
+- The typical view is used at every corner. Its cell delays are derated by 10% both ways in the constraints, in
+  place of the 5% of the standard cells, and every figure through a RAM, the partitions' SS and FF views
+  included, is an estimate.
+- Each RAM is an empty cell named ``fakeregfile_128x64`` in the GDS, so DRC and LVS of the merged GDS see no
+  RAM geometry.
+- The behavioural model ``model/fakeregfile_128x64.v`` returns a corrupted word (the inverted old word) when a
+  read and a write of one word meet on one edge. The unit never makes such a pair
+  (Interface document, section Requests that meet on one resource). A chip simulation should keep this model,
+  so that the rule stays checked.
+
+B0
+--
+
+B0 is an ECO on each level's A0 database. It adds buffers and resizes or swaps the Vt of existing cells, on at
+most 3% of each level's instances, and one slice ECO serves all four placements. Pins, outlines, macros and the
+clock tree are those of A0, so the chip's floorplan, bump map and clock tree stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - A0
+     - B0
+   * - Hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - Max transition on data nets
+     - 100 ps
+     - 75 ps
+   * - Max transition on clock nets
+     - 100 ps
+     - 100 ps, since the tree is frozen
+   * - Setup uncertainty, port budgets, drop shares
+     - as above
+     - unchanged
+   * - Cells
+     - the routed A0 netlist
+     - A0's cells, resized or swapped where the ECO touched them, and the ECO's buffers
+
+Hand-off files
+--------------
+
+``make handoff-a0`` and ``make handoff-b0`` (``make handoff`` runs both) write the views of every level
+into ``build/handoff/REVISION/LEVEL/``. They build no layout. A missing input stops the revision with a list of
+what is missing, so B0 stops until the ECO has written its databases. The views that the layout wrote are
+copied, the top's abstract and timing views are written from its database, and each mode's sign-off SDC is
+read on the routed database and written out again as one file. Sources that begin with ``final/`` or
+``b0/`` lie in ``build/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it is
+     - A0 source
+     - B0 source
+   * - ``LEVEL.gds``
+     - layout, the top's with the partitions' layouts merged in
+     - ``final/LEVEL.gds``
+     - ``b0/final/LEVEL.gds``
+   * - ``LEVEL.lef``
+     - abstract, with the pins and a blockage over every layer that the level uses
+     - partitions ``final/LEVEL.lef``, top written from its database
+     - partitions ``b0/final/LEVEL.lef``, top written from its B0 database
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model at SS, TT and FF with the clock pins' insertion delay, each corner written in a session
+       of its own
+     - partitions ``final/LEVEL_slow.lib``, ``_typical.lib`` and ``_fast.lib``, top written with the
+       partitions' views of the same corner
+     - partitions ``b0/final/LEVEL_slow.lib`` and so on, top written with the B0 partitions' views
+   * - ``LEVEL.v``
+     - netlist, without fill, tap and decap cells and without supplies
+     - ``final/LEVEL.v``
+     - ``b0/final/LEVEL.v``
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics of the level's own nets
+     - ``final/LEVEL.spef``
+     - ``b0/final/LEVEL.spef``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - sign-off constraints of the mode in one file, in ps and fF
+     - ``constraints/LEVEL_MODE.sdc``
+     - ``constraints/b0/LEVEL_MODE.sdc``
+   * - ``manifest.sha256``
+     - sha256 of each file above, for ``sha256sum -c``
+     - written
+     - written
+
+The B0 constraints are read from ``constraints/b0/`` under the A0 names. ``B0_SDC_DIR``, or one
+``B0_SDC_LEVEL_MODE`` variable a file, points the target elsewhere.
+
+- The kit has one set of extraction rules, so the SS, TT and FF parasitics are one extraction written under
+  three names, and their sums in the manifest are equal. A partition's SPEF is read once for each placement
+  (``read_spef -path u_slice0`` and so on), and the top's covers its own nets alone.
+- The sign-off SDCs take port delays from the mean clock arrival through procedures of the sign-off command. In
+  the hand-off SDC every port delay instead names a reference register (``-reference_pin``), the one nearest
+  the mean at all three corners at once, and no file is sourced. Sign-off picks its register one corner at a
+  time, so its slack can differ slightly. We have read each A0 and B0 file back in OpenSTA on the hand-off
+  netlist and parasitics, with no warning.
+- The top's timing views are written from the flow SDC (``constraints/mru.sdc``, and ``constraints/b0/mru.sdc``
+  for B0), as the partitions' are.
+
+Nothing compares the hand-off views with the sign-off runs. The manifest only records what was delivered.

@@ -11,7 +11,12 @@ read_def $::env(DEF_FILE)
 
 # Cells, macros and pins over the upper supply straps, without the rails and the signal wires.
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M5 M6 M7 M8 M9} {
+# The top's M8 mesh covers 92% of the die, so its picture leaves M8 and M9 out (LAYERS).
+set layers {M5 M6 M7 M8 M9}
+if {[info exists ::env(LAYERS)]} {
+  set layers $::env(LAYERS)
+}
+foreach layer $layers {
   gui::set_display_controls "Layers/$layer" visible true
 }
 foreach kind {Signal Clock} {
