@@ -31,6 +31,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 # M5 straps at half the platform's pitch, so that three pairs cross the pointer RAM and feed its M4
 # supply stripes. At 5.4 um one pair crossed it, and the static drop there was 0.94% against 0.8%.
 export M5_STRAP_PITCH = 2.7
+export M5_STRAP_OFFSET = 0.3
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FIRST = 0
 export SCAN_CHAINS = 7

@@ -28,7 +28,12 @@ export MACRO_ROWS_HALO_X = $(RAM_HALO)
 export MACRO_ROWS_HALO_Y = $(RAM_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+# The M5 straps are shifted so that two pairs cross each mask RAM, whose M4 supply stripes they feed.
+# With the RAMs against the east edge, the platform's offset let one and a half pairs cross them and
+# the drop there was 1.05% against 0.8%; two pairs gave 0.65%. Straps every 2.7 um gave 0.44% but
+# moved the routing enough to lose the hold slack of the slice inputs at the south end (-0.2 ps).
 export M5_STRAP_PITCH = 5.4
+export M5_STRAP_OFFSET = 3.12
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FIRST = 0
 export SCAN_CHAINS = 5
