@@ -129,3 +129,95 @@ name) or layout run that keeps it covered.
      - The Interface document defines the max over the merged entry and grew against the baseline, which is
        count 1 for every pixel under a clear.
      - ``mask``
+
+Compact floorplan
+-----------------
+
+The floorplan was then made compact: the slice widened to 52% at placement, the writeback cut to the height
+of the stack with both mask RAMs against its east edge, and the top's grid rebuilt for its drop share. A
+reviewer who had only the requirements and the revised plan worked cases through the new floorplan and
+grid. Cases that held against the numbers (channel widths, clock reach, areas against the caps) are left
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Over the RAMs the writeback's east edge takes pins on M6 only, so the output quarters below and above
+       them crowd their stretches of the edge (about 90% of the slots), and about 360 bits of each middle
+       quarter turn 30 um north or south before they can leave.
+     - medium
+     - None needed: the pins are placed with the M4 keep-out over the RAMs and every net routes.
+     - route-writeback-11 (0 router violations), sign-off routing group
+   * - F2
+     - The 11.6 um column beside the RAMs carries the merge logic and the detouring nets, and B0's hold
+       buffers at the RAM inputs must fit there with moves under 2 um.
+     - medium
+     - None needed at A0. B0 adds its buffers within the move bound.
+     - route-writeback-11 (setup +101.8 ps), the B0 record of the writeback
+   * - F3
+     - The slice's fill port enters on the north edge, so slice 2's fill bus shares the middle channel with
+       the tag, clock, reset and scan nets.
+     - low
+     - Kept: the fill port stands just west of the RAM, whose pins face the fill register. The channel
+       routes.
+     - route-top-17 (0 router violations), the floorplan check's pin sides
+   * - F4
+     - Read as centre lines, the partition M7 pair 0.1 um either side of the centre line would overlap.
+     - low
+     - The plan now says the inner edges of the 0.544 um straps stand 0.1 um either side, 0.2 um apart.
+     - sign-off drc of the top (0 markers beyond the stock deck's)
+   * - F5
+     - The drop is analysed at one offset of the chip's bump pattern. Another offset changes the bumps
+       over the unit, and VSS is within 0.1 point of its share.
+     - medium
+     - The Integration note requires each unit to sit on the bump pattern's grid as analysed. Other offsets
+       are not analysed, which is listed as open.
+     - the top's ir check at the analysed offset
+   * - F6
+     - 56.064 um is not a multiple of 5.4 um, so the writeback's M6 straps fall at a different offset in each
+       quarter and some slice M6 pins face a strap.
+     - low
+     - None needed: the facing pins route round the straps.
+     - route-writeback-11 and route-top-17 (0 router violations)
+   * - F7
+     - The slice RAM at x = 30.24 um leaves 17 um of rows beneath it for the datapath's west-east crossings.
+     - low
+     - None needed.
+     - route-slice-11 (0 router violations, setup +44.7 ps in signoff-slice-3)
+   * - F8
+     - M8 straps 0.48 um wide and 0.04 um apart sit 0.02 um under the width at which the deck asks for
+       0.5 um of spacing.
+     - medium
+     - Kept, since the deck allows the spacing below 0.5 um of width.
+     - sign-off drc of the top
+   * - F9
+     - The output credits enter on the west edge while the streams leave east, so the consumer's credit
+       wires run about 270 um round the unit.
+     - low
+     - Kept from the first floorplan: from the east edge they could reach the counters only round the end
+       of the writeback. The Integration note gives the credits' pin side.
+     - flat timing of the credit inputs (final, both corners)
+   * - F10
+     - The plan counted 11 VDD pins in the slice; pairs every 5.4 um allow 10, so each carries 2.9 mA.
+     - low
+     - Corrected in the plan.
+     - the slice's abstract (10 VDD shapes, as sign-off's drop run reports)
+   * - F11
+     - The drop derivation lists only the partitions' currents, and a 10.8 um M7 pitch may leave the 9.984 um
+       west strip without a pair.
+     - low
+     - The top's own cells count in the analysis at their own power. The core's M7 pattern puts a pair at
+       6.9 to 8.6 um, inside the west strip.
+     - the top's ir check, the top's grid check
+   * - F12
+     - The slice ``out_*`` budget row still derived its split from a 260 um run in the old extension.
+     - low
+     - Re-derived for the RAMs at the middle of the strip (up to 118 um). The split stands.
+     - flat timing, slice to writeback (setup +204 ps at the slow corner)

@@ -239,9 +239,36 @@ The first synthesis at full size (run ``synth-1``, slow corner) replaced the pla
      - 190
 
 With 4 lanes the slice is nearer 24,000 cells than with 2, so the lane count stays at 4 and resolve keeps one
-line every 4 cycles. The unit comes to about 56,000 placed cells, less than half the estimate of 125,000, because
-the datapath needs fewer cells than planned. We add no logic to reach the estimate. The top's own cells are
-mostly the one buffer that every port gets (4,977 of 6,543 placed cells).
+line every 4 cycles. We add no logic to reach the estimate of 125,000 cells.
+
+Placed cells after routing, with taps, fill left out, from the routed layouts of the compact floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Placed cells
+     - Run
+   * - ``mru_slice``
+     - 24,000
+     - 18,713
+     - route-slice-11
+   * - ``mru_writeback``
+     - 19,000
+     - 15,102
+     - route-writeback-10
+   * - ``mru`` (own cells)
+     - 10,000
+     - 7,463
+     - route-top-16
+   * - unit, four slices
+     - 125,000
+     - 97,417
+     - 
+
+The unit comes to about 97,000 placed cells, 78% of the estimate, because the datapath needs fewer cells than
+planned. The top's own cells are mostly the one buffer that every port gets.
 
 Floorplan
 ---------
@@ -374,7 +401,7 @@ figures are in ns from the mean clock arrival, in functional mode, with a minimu
      - 0.632
    * - slice ``out_*``
      - 0.680
-     - 3 um channel, up to 260 um in the writeback strip, merge and RAM setup
+     - 3 um channel, up to 118 um in the writeback strip to the mask RAMs, merge and RAM setup
      - 0.202
    * - slice ``fill_*``, ``fabric_reset``
      - 0.300
@@ -409,8 +436,8 @@ credit comes back in d+7+b, is registered in d+8+b, and can be used by the decis
 decision every 4 cycles, the lines decided 4 and 8 cycles earlier still hold their 4 credits each when a new line
 needs 4, so 12 color and 12 pointer credits sustain the rate. The mask beat leaves with color beat 3, so it is
 back for the decision at d+12, and 3 mask credits suffice. A resolved line needs one color credit. The
-testbench's workload confirms the figures: 11 color or pointer credits give 4.53 cycles a line and 2 mask
-credits 6.11.
+testbench's workload confirms the figures: 11 color or pointer credits give 4.50 cycles a line and 2 mask
+credits 5.99 in steady state (the workload run with the package's credit counts lowered, 256 lines a phase).
 
 Clock, scan and power
 ---------------------
