@@ -256,15 +256,15 @@ Placed cells after routing, with taps, fill left out, from the routed layouts of
      - route-slice-11
    * - ``mru_writeback``
      - 19,000
-     - 15,102
-     - route-writeback-10
+     - 15,589
+     - route-writeback-11
    * - ``mru`` (own cells)
      - 10,000
-     - 7,463
-     - route-top-16
+     - 7,115
+     - route-top-17
    * - unit, four slices
      - 125,000
-     - 97,417
+     - 97,556
      - 
 
 The unit comes to about 97,000 placed cells, 78% of the estimate, because the datapath needs fewer cells than
