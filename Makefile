@@ -215,3 +215,4 @@ ci-flow: $(call results,mru_slice)/3_place.odb
 ci:
 	scripts/ci.sh
 
+include eco/eco.mk

@@ -58,6 +58,31 @@ def cells(args):
     print(f"bad input: {args.output} with {swapped} cells made SLVT and {added} hold buffers added")
 
 
+# DEF copy with one cell halfway down the list moved 3 um and every fifth RVT cell swapped to LVT
+def record(args):
+    text = args.def_file.read_text()
+    match = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not match:
+        sys.exit(f"bad input: no COMPONENTS in {args.def_file}")
+    scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    entries = match.group(2).split(";")
+    cells = [index for index, entry in enumerate(entries) if re.search(r"_ASAP7_75t_R \+ .*\+ PLACED", entry)
+             and not re.search(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7", entry)]
+    if not cells:
+        sys.exit(f"bad input: no placed RVT cells in {args.def_file}")
+    moved = cells[len(cells) // 2]
+    entries[moved] = re.sub(r"PLACED \( (-?\d+) ", lambda place: f"PLACED ( {int(place.group(1)) + 3 * scale} ",
+                            entries[moved], count=1)
+    swapped = 0
+    for index in cells[::5]:
+        if index != moved:
+            entries[index] = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", entries[index], count=1)
+            swapped += 1
+    name = entries[moved].split()[1]
+    args.output.write_text(text[:match.start(2)] + ";".join(entries) + text[match.end(2):])
+    print(f"bad input: {args.output} with {name} moved 3 um and {swapped} cells made LVT")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(required=True)
@@ -74,6 +99,10 @@ def main():
     command.add_argument("def_file", type=pathlib.Path)
     command.add_argument("output", type=pathlib.Path)
     command.set_defaults(run=cells)
+    command = commands.add_parser("record")
+    command.add_argument("def_file", type=pathlib.Path)
+    command.add_argument("output", type=pathlib.Path)
+    command.set_defaults(run=record)
     args = parser.parse_args()
     args.run(args)
 

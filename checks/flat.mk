@@ -10,7 +10,7 @@ FLAT_TIMEOUT ?= 900
 FLAT_LIBS_slow = $(SLOW_LIBS)
 FLAT_LIBS_fast = $(FAST_LIBS)
 
-.PHONY: flat-timing flat-timing-bad-spef flat-timing-bad-period
+.PHONY: flat-timing flat-timing-bad-spef flat-timing-bad-period flat-timing-b0
 
 # LEVEL FILES BY STAGE
 # place: each level's placed netlist, with parasitics estimated from its placement into FLAT_RUN.
@@ -89,4 +89,15 @@ flat-timing-bad-period:
 	cp constraints/*.sdc $(FLAT_SDC_DIR)/
 	sed -i 's/-period 909 /-period 700 /' $(FLAT_SDC_DIR)/$(FLAT_TOP)_func.sdc
 	grep -q -- '-period 700 ' $(FLAT_SDC_DIR)/$(FLAT_TOP)_func.sdc
+	$(flat_commands)
+
+# B0
+# Every level's B0 netlist, parasitics and database, timed with the B0 constraints.
+flat-timing-b0: FLAT_STAGE = final
+flat-timing-b0: FLAT_RUN = $(FLAT)/b0
+flat-timing-b0: FLAT_SDC_DIR = $(ROOT)/constraints/b0
+$(foreach level,$(FLAT_LEVELS),$(eval flat-timing-b0: FLAT_NETLIST_$(level) = $$(call b0_final,$(level))/$(level).v))
+$(foreach level,$(FLAT_LEVELS),$(eval flat-timing-b0: FLAT_SPEF_$(level) = $$(call b0_final,$(level))/$(level).spef))
+$(foreach level,$(FLAT_LEVELS),$(eval flat-timing-b0: FLAT_DATABASE_$(level) = $$(call b0_final,$(level))/$(level).odb))
+flat-timing-b0:
 	$(flat_commands)

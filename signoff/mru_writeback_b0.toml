@@ -1,0 +1,77 @@
+include = "signoff/mru_writeback.limits.toml"
+design = "designs/mru_writeback.json"
+
+[files]
+synth = "build/mru_writeback/synth/mru_writeback.v"
+def = "build/mru_writeback/b0/final/mru_writeback.def"
+gds = "build/mru_writeback/b0/final/mru_writeback.gds"
+
+# MODES
+# B0's 10 ps of hold uncertainty and 75 ps of slew on data nets are set in the B0 SDCs. The locked
+# limits name each clock, so their entries bind first and an entry here could not raise them.
+[[mode]]
+name = "func"
+sdc = ["constraints/b0/mru_writeback_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/b0/mru_writeback_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["model/fakeregfile_128x64.v"]
+
+# PORT BUDGETS
+# Shares of the top's port budgets, split by the floorplan's wire lengths
+[[timing.port]]
+name = ["slice_*"]
+modes = ["func"]
+input_ns = [0.025, 0.230]
+
+[[timing.port]]
+name = ["tag_*", "core_reset"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["color_out_*", "pointer_out_*", "mask_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["slice_*"]
+modes = ["shift"]
+input_ns = [0.025, 4.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# FROZEN
+# B0 only adds buffers to the A0 layout, so every A0 cell keeps its place, and the clock tree, pins
+# and outline stay as they are.
+[frozen]
+start = "build/mru_writeback/final/mru_writeback.def"
+keep = ["clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
