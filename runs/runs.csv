@@ -76,3 +76,14 @@ signoff-writeback-2,mru_writeback,signoff,0.0,0.0,11.5,,0,2053.5,15522,54.8
 signoff-writeback-3,mru_writeback,signoff,0.0,0.0,11.5,,0,2053.5,15522,54.8
 signoff-top-2,mru,signoff,0.0,0.0,11.1,,0,697.3,7097,64.2
 signoff-top-3,mru,signoff,0.0,0.0,11.1,,0,697.3,7097,64.2
+place-slice-5,mru_slice,place,0.0,0.0,7.6,,,2512.9,16171,52.2
+place-writeback-5,mru_writeback,place,0.0,0.0,24.2,,,1870.5,13333,51.5
+route-slice-11,mru_slice,route,0.0,0.0,6.2,,0,2728.1,18713,56.2
+route-writeback-10,mru_writeback,route,0.0,0.0,6.9,,0,2062.6,15102,55.4
+route-top-15,mru,route,,,,,141,,,
+route-top-16,mru,route,0.0,0.0,6.9,,0,727.4,7463,81.4
+route-writeback-11,mru_writeback,route,0.0,0.0,2.9,,0,2054.3,15589,55.3
+route-top-17,mru,route,0.0,0.0,11.0,,0,704.1,7115,81.3
+eco-b0,mru_slice,eco,0.0,0.0,6.5,,0,2729.7,18740,56.2
+eco-b0,mru_writeback,eco,0.0,0.0,7.8,,0,2057.4,15637,55.3
+eco-b0,mru,eco,0.0,0.0,6.0,,0,705.1,7132,81.3
