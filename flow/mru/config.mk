@@ -53,8 +53,12 @@ export SLEW_MARGIN = 25
 # and the writeback's pin at the end of the middle channel. The partitions' timing views carry their
 # own insertion delay, which the tree builder balances against, so the top's registers come out as
 # late as the partitions' registers. Timing is repaired in the hook.
+# Trunk wires get a buffer every 80 um: the fill-data clock gate's trunk runs the height of the west
+# strip, and its far buffers saw up to 91 ps, over B0's 75 ps for the nets behind clock gates. Every
+# 40 um, as in the slice, the fabric_clk tree grew so late that the fill-valid input missed the
+# clock gate's setup by 8.7 ps.
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R \
-  -sink_clustering_size 24 $(CTS_BOUND_ARGS)
+  -sink_clustering_size 24 -distance_between_buffers 80 $(CTS_BOUND_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/mru/post_cts.tcl
 # Hold is repaired 5 ps past the SDC's 5 ps of uncertainty, to B0's 10 ps. Paths from the input

@@ -57,8 +57,11 @@ export SKIP_REPORT_METRICS = 1
 # A BUFx12 tree, with the RAM clock pins kept out of it and hung back on it ahead of their registers.
 # Timing is repaired in the hook, once the port delays count from the tree. Hold is repaired 5 ps past
 # the SDC's 5 ps of uncertainty, to B0's 10 ps.
+# Trunk wires get a buffer every 40 um. Without it the trunk behind one clock gate fanned straight out
+# to 21 leaf buffers across the slice, and its far leaves saw 76 ps, over B0's 75 ps, which sign-off
+# applies to the nets behind clock gates as to data nets.
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R \
-  -sink_clustering_size 24 $(CTS_BOUND_ARGS)
+  -sink_clustering_size 24 -distance_between_buffers 40 $(CTS_BOUND_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
