@@ -168,16 +168,36 @@ line. The first data beat of a line carries the header (``color_in_rt``, ``color
 
 A beat with ``color_in_config`` high is a configuration packet. It sets render target ``color_in_rt`` to
 resolve mode when ``color_in_data[0]`` is 1 and to save mode when it is 0. All other bits are ignored and the
-packet produces no output. A packet is applied in order: every line whose first beat is taken after the
-packet uses the new mode, including a line whose first beat follows in the next cycle. A packet between the
-beats of a line does not end or change that line, and applies from the next line on. After a core reset every
-render target is in save mode.
+packet produces no output. A packet is applied in order, to every line whose first beat is taken after it.
+After a core reset every render target is in save mode.
 
-A configuration packet never waits for a pointer plane or an output credit. A line's first beat may wait in
-the unit (``color_in_ready`` low in the following cycles) until its pointer plane is complete in the queue,
-the output credits of its mode are held, and its first output beat would leave after the previous line's
-last one. Once a line's first beat has started, its other beats are taken at the rate of the line's mode and
-the line never stalls inside the unit.
+A line's first beat may wait in the unit (``color_in_ready`` low in the following cycles) until its pointer
+plane is complete in the queue, the output credits of its mode are held, and its first output beat would leave
+after the previous line's last one. The line starts when the beat leaves the holding stage, which is the cycle
+after it is taken if it does not wait. Once a line has started, its other beats are taken at the rate of the
+line's mode and the line never stalls inside the unit. A configuration packet needs no plane or credit of its
+own, but beats are taken in order, so a packet offered behind a waiting first beat waits with it.
+
+A line's mode is the one its render target has when the line's first beat is taken, even if that beat then
+waits. A packet and a line of the same render target meet as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Packet taken in the cycle before the line's first beat
+     - The line takes the new mode
+   * - Packet between two beats of a line
+     - The line keeps its mode and the next line takes the new one
+   * - Packet offered behind a first beat that waits
+     - The packet is taken after the line starts and applies from the next line on
+   * - Two packets for one render target in consecutive cycles
+     - The later one applies, also to a first beat in the next cycle
+
+The testbench's model applies a packet when the packet is taken and reads the mode when a first beat is taken.
+The testbench also fails a packet that is not taken within 3 cycles, except one offered directly behind a first
+beat or within 64 cycles of a reset.
 
 Save mode
 ---------
@@ -213,8 +233,9 @@ Each stream has a credit counter that starts at the downstream buffer depth on l
 takes its credits when it starts: a save line takes 4 color, 4 pointer and 1 mask credit, a resolved line 1
 color credit. The downstream returns one credit pulse for each buffer entry that it frees, in any cycle after
 it has received the beat, including a cycle in which the unit sends another beat or takes credits for a new
-line; all of these are counted. The downstream never sends credits that it has not received beats for, and it
-is reset with ``core_rst_n``, after which it holds its whole depth free without sending credits.
+line. Both the return and the take are counted. The downstream never sends credits that it has not received
+beats for, and it is reset with ``core_rst_n``, after which it holds its whole depth free without sending
+credits.
 
 The counters start at the minimum depths below, which give one line every 4 cycles when the downstream
 returns each credit in the cycle after the beat arrives.
@@ -230,6 +251,16 @@ returns each credit in the cycle after the beat arrives.
      - 12
    * - mask
      - 3
+
+A line waits only for the counters of its own mode, so a resolve line goes ahead while pointer or mask credits
+have run out. Lines never pass each other, and a save line that waits for any of its three counters holds back
+the lines behind it as well. A started line already holds all its credits and is not affected when a counter
+runs out later. The testbench holds each stream's credits in turn, expects resolve lines to finish while
+pointer or mask credits are held, and fails any beat that reaches a full downstream buffer.
+
+Each line's address and render target are queued from the line's start to its last output beat. The queue has
+four entries and never holds more than two lines, so it neither fills nor runs empty, and every beat carries its
+own line's address and render target. The testbench checks them on every beat of the three streams.
 
 Mask table
 ----------
@@ -250,11 +281,36 @@ For each save line with entry e = ``color_in_mask_index``:
 
 Resolve lines neither read nor write the table.
 
-Lines use the table strictly in order. Each line sees the entry as the previous line with the same index left
-it, whether it follows that line at once, with gaps, or with configuration packets or other lines between.
-The unit reads each RAM word once a line and writes it once, and a line that follows another with the same
-index takes the entry from a bypass register where the RAM could not yet return it. A RAM returns a corrupted
-word for a read and a write of one word on one edge, so a missing bypass shows in simulation.
+Lines use the table strictly in order. Each save line sees the entry as the previous save line with the same
+index left it, whether it follows that line at once, with gaps, or with configuration packets or other lines
+between. The unit reads each RAM word at most once a line and writes it once. The low half (pixels 0 to 31) is
+written back after the line's beat 1 has been merged and the high half after its beat 3, at least two cycles
+later, and each half's valid bit is set with its own write. When the next save line with the same index would
+read a half on the edge on which the previous one writes it back, the unit drops the read and takes that half
+from a bypass register instead. This happens at the full rate, when the next line starts 4 cycles later, and
+also later when the previous line's beats were taken with gaps. The choice is made for each half on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Next save line with the same index reads a half on the edge of its write-back
+     - Baseline from the bypass, equal to the previous line's merged half
+   * - Next save line with the same index reads a half later, or other lines between
+     - Baseline read from the RAM, which already holds the previous line's merged half
+   * - ``color_in_mask_clear`` on a line in either of these cases
+     - Baseline code 0 for every pixel, and the merged entry is written back as usual
+   * - Resolve line with the index of a save line in flight
+     - No effect on the entry
+   * - The two halves of one entry, written at different times
+     - Never seen out of step, because a later line reads each half after its write or from the bypass
+   * - Core reset between the two writes of a line
+     - Both halves read as invalid after the reset
+
+In every case above the mask beat carries the untimed result. The testbench's model merges each save line into
+its stored entry when the line's mask beat leaves, in line order and without timing, and it sets the valid bits
+of both halves together.
 
 Pointer fill link
 -----------------
@@ -275,6 +331,16 @@ After it rises, the partner sends nothing until the flush restarts, and then beg
 restarted flush's first plane. The link has no first-beat marker, so a partner that resumed in mid-plane would
 split every later plane across two slots.
 
+A slot's words are written on ``fabric_clk`` and read on ``core_clk``. The core side sees a plane only after
+its fourth word is in every pointer RAM, and a slot is refilled only after its credit has been returned, which
+follows the read of its last word. A plane may arrive before or after its line's first beat, and in the second
+case the first beat waits for it.
+
+``pointer_fill_credit`` is low while ``pointer_fill_link_up`` is low. Credits owed for slots freed before the
+link fell are dropped, since the partner restarts its count at 32. The testbench fails a fill credit
+that arrives with no plane outstanding or before the line of its plane has been taken. Outside a fabric reset,
+it also fails a line whose first output beat leaves before the whole plane was sent.
+
 To sustain one line every 4 core cycles, fill beats must arrive on at least 88% of fabric cycles during a
 flush (4 beats in 4.5 fabric cycles, since a line lasts 3.64 ns).
 
@@ -287,18 +353,21 @@ Resets
    * - Event
      - What the unit does
    * - ``core_rst_n`` alone
-     - Lines in flight are lost and no further output beat of them is sent. The configuration table returns to
-       save mode, credit counters to the downstream depths and every mask half to invalid. The pointer queue is
-       emptied in both domains, so ``pointer_fill_link_up`` falls and rises again after the reset. The next plane
-       sent after that is paired with the next line taken.
+     - Lines in flight are lost. Their beats can still leave until the fourth edge that samples the pin low,
+       so a line may leave only in part, and the downstream, which is in reset, discards them. The
+       configuration table returns to save mode, the credit counters to the downstream depths and every mask
+       half to invalid, and credit pulses during the reset are ignored. The pointer queue is emptied in both
+       domains and a fill credit not yet sent is dropped, so ``pointer_fill_link_up`` falls and rises again
+       after the reset. The next plane sent after that is paired with the next line taken.
    * - ``fabric_rst_n`` alone
-     - The pointer queue is emptied and a partly filled plane is dropped. A line whose first beat was taken
-       before the queue reset reached the core side finishes with every pointer of the beats that start from
-       then on taken as zero, including a first beat still waiting for its plane; such a line takes no queue
-       slot. Its outputs and credits are otherwise normal, so the output streams stay whole. The queue reset
-       reaches the core side within 8 core cycles of the pin falling, so a line whose first beat is taken in
-       that window may finish either way. While the queue is in reset, ``color_in_ready`` is low at line
-       boundaries, and lines taken after it wait for new planes.
+     - The pointer queue is emptied, and a partly filled plane and a fill credit not yet sent are dropped. A
+       line whose first beat was taken before the queue reset reached the core side finishes with every
+       pointer of the beats that start from then on taken as zero. This includes a first beat still
+       waiting for its plane, and such a line takes no queue slot. Its outputs and output credits are
+       otherwise normal, so the output streams stay whole. The queue reset reaches the core side within 8 core
+       cycles of the pin falling, so a line whose first beat is taken in that window may finish either way.
+       While the queue is in reset, ``color_in_ready`` is low at line boundaries, configuration packets
+       included, and lines taken after it wait for new planes.
    * - both
      - Everything is cleared, as at power-on.
 
@@ -306,8 +375,15 @@ The queue is held in reset in both domains while either reset is applied, and ea
 after it has seen the other side's queue reset, so both Gray pointers and their synchronizers are cleared
 together even for a reset of the minimum length. ``color_in_ready`` is low while the core domain is in reset and rises a few
 cycles after ``core_rst_n`` rises. ``pointer_fill_link_up`` is low while the queue is in reset in the fabric
-domain. A beat offered in the first cycle that ``color_in_ready`` is high, and a fill beat sent in the first
-cycle that ``pointer_fill_link_up`` is high, are taken.
+domain. A beat offered in the first cycle that ``color_in_ready`` is high is taken.
+
+The testbench checks output beats up to the second edge that samples ``core_rst_n`` low against its model and
+ignores those after the third. At the fourth edge it drops every line in flight and resets its mode table and
+mask valid bits. For a fabric reset, the lines in flight when the pin falls and those taken before the link is
+back may switch from their plane's pointers to zero pointers at any beat not yet seen at the outputs, and the
+testbench accepts each switch point. It expects zero pointers throughout for a line whose plane was not
+completely sent, and it fails ``color_in_ready`` high at a line boundary once the pin has been low for 8 core
+cycles.
 
 After a fabric reset alone, the color cache completes a line whose first beat was taken, and restarts the flush
 once ``pointer_fill_link_up`` has fallen and risen again. After a core reset the unit has dropped the line, and the cache restarts at once. The chip restarts
@@ -338,31 +414,17 @@ The figures hold when no line waits for a plane or a credit. The limit on the fi
 Requests that meet on one resource
 ----------------------------------
 
-.. list-table::
-   :header-rows: 1
+Where two requests can meet on one address or resource, the outcome is given with the function concerned:
 
-   * - Case
-     - Outcome
-   * - Same mask index on consecutive save lines, back to back
-     - Second line merges into the first line's result (bypass)
-   * - Same mask index with gaps, or with other lines between
-     - Second line merges into the stored result
-   * - ``color_in_mask_clear`` on a line
-     - Baseline code 0 for every pixel, also when the entry is in the bypass
-   * - Read and write of one mask RAM word on one edge
-     - Never issued by the unit; the model corrupts the word if it were
-   * - Configuration packet inside a line
-     - Applied in order; the line keeps its mode, the next line takes the new one
-   * - Configuration packet in the cycle before a first beat
-     - The line takes the new mode
-   * - Credit returned in the cycle a beat is sent or a line takes credits
-     - Both counted
-   * - Beat offered in the first cycle ``color_in_ready`` is high after a reset
-     - Taken
-   * - Fill beat in the first cycle ``pointer_fill_link_up`` is high
-     - Taken
-   * - Fill beat while ``pointer_fill_link_up`` is low
-     - Ignored
-   * - Pointer slot written while read
-     - Cannot happen, because a slot is read only once its plane is complete and is refilled only after its
-       credit is returned
+- a configuration packet and a line of the same render target, under Color input stream
+- a credit return and a credit take on one counter, a line and the credits of another stream, and the queue of
+  line headers, under Output streams and credits
+- two save lines with one mask index, a clear, and the two halves of an entry, under Mask table
+- the write and the read of one pointer queue slot, and the fill credits at a fall of the link, under Pointer
+  fill link
+- a reset that meets a line, a plane or a credit return in flight, under Resets
+
+The unit never reads and writes one word of a RAM on one edge. This holds for the mask RAMs, where the bypass
+takes the place of such a read, and for the pointer RAMs, as given under Pointer fill link. The RAMs'
+behavioural model returns the inverted old word for such a read, so a break of this rule shows in simulation
+as wrong pointers or a wrong mask entry (Integration notes, section RAM models).
