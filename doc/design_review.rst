@@ -167,7 +167,7 @@ out.
      - low
      - Kept: the fill port stands just west of the RAM, whose pins face the fill register. The channel
        routes.
-     - route-top-17 (0 router violations), the floorplan check's pin sides
+     - route-top-20 (0 router violations), the floorplan check's pin sides
    * - F4
      - Read as centre lines, the partition M7 pair 0.1 um either side of the centre line would overlap.
      - low
@@ -185,12 +185,12 @@ out.
        quarter and some slice M6 pins face a strap.
      - low
      - None needed: the facing pins route round the straps.
-     - route-writeback-11 and route-top-17 (0 router violations)
+     - route-writeback-11 and route-top-20 (0 router violations)
    * - F7
      - The slice RAM at x = 30.24 um leaves 17 um of rows beneath it for the datapath's west-east crossings.
      - low
      - None needed.
-     - route-slice-11 (0 router violations, setup +44.7 ps in signoff-slice-3)
+     - route-slice-12 (0 router violations)
    * - F8
      - M8 straps 0.48 um wide and 0.04 um apart sit 0.02 um under the width at which the deck asks for
        0.5 um of spacing.
@@ -220,4 +220,4 @@ out.
      - The slice ``out_*`` budget row still derived its split from a 260 um run in the old extension.
      - low
      - Re-derived for the RAMs at the middle of the strip (up to 118 um). The split stands.
-     - flat timing, slice to writeback (setup +204 ps at the slow corner)
+     - flat timing, slice to writeback (setup +210.8 ps at the slow corner, route-top-20)

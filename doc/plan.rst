@@ -252,19 +252,19 @@ Placed cells after routing, with taps, fill left out, from the routed layouts of
      - Run
    * - ``mru_slice``
      - 24,000
-     - 18,713
-     - route-slice-11
+     - 18,414
+     - route-slice-12
    * - ``mru_writeback``
      - 19,000
      - 15,589
      - route-writeback-11
    * - ``mru`` (own cells)
      - 10,000
-     - 7,115
-     - route-top-17
+     - 7,242
+     - route-top-20
    * - unit, four slices
      - 125,000
-     - 97,556
+     - 96,487
      - 
 
 The unit comes to about 97,000 placed cells, 78% of the estimate, because the datapath needs fewer cells than

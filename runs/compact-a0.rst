@@ -25,8 +25,8 @@ Outlines
      - 108.672 x 51.84
      - 5,634 of 5,750
      - 52.2% (54.7%)
-     - 56.2% (58.6%)
-     - 18,713 (route-slice-11)
+     - 55.7% (58.6%)
+     - 18,414 (route-slice-12)
    * - ``mru_writeback``
      - 19.008 x 291.456
      - 24.192 x 220.032
@@ -40,7 +40,7 @@ Outlines
      - 36,018 of 37,000
      - 
      - 
-     - 7,115 (route-top-17)
+     - 7,242 (route-top-20)
 
 Bracketed figures are the first full pass's. The floorplan check now holds each partition to one point
 of 52% at placement. On the old slice outline it fails:
@@ -51,10 +51,10 @@ of 52% at placement. On the old slice outline it fails:
    FAIL: utilization 54.7% is more than one point from 52%
    mru_slice: 1 failures
 
-.. image:: route-top-17.png
+.. image:: route-top-20.png
    :width: 240
 
-The top (route-top-17, M5 to M7): four slices on the west, the writeback spanning the stack, the
+The top (route-top-20, M5 to M7): four slices on the west, the writeback spanning the stack, the
 partitions' own M7 straps in pink. No area is left empty.
 
 Writeback
@@ -184,6 +184,17 @@ Sign-off runs of this round
      - levels, record
      - the partitions' runs above failed; the drop passed
 
-Flat timing on route-top-17 with route-slice-11 and route-writeback-11 passes in both modes at both
-corners: worst setup +40.2 ps (inside slice 0), worst hold +11.6 ps (``color_in_addr[12]`` into
-``u_ingress.tag_addr[12]``, fast corner).
+Clock trunks
+------------
+
+The first B0 round (``runs/eco-b0.rst``) showed that sign-off applies B0's 75 ps data-net limit to the
+nets behind clock gates, which the frozen B0 tree cannot change. In route-slice-11 one gated trunk
+fanned straight out to 21 leaf buffers at 76.1 ps. The slice's tree now gets a trunk buffer every
+40 um (route-slice-12: no clock net over 75 ps, 18,414 cells, +3.7 ps of setup in the flow's own
+report). The top's fill-data gate then showed 91 ps on its trunk in route-top-18. At 40 um the top's
+fabric tree came out so late that ``pointer_fill_valid`` missed the gate's setup by 8.7 ps
+(route-top-19), and at 80 um it met with +23.0 ps (route-top-20).
+
+Flat timing on route-top-20 with route-slice-12 and route-writeback-11 passes in both modes at both
+corners: worst setup +25.8 ps (``pointer_fill_valid`` into the fill-data clock gate, slow corner),
+worst hold +12.9 ps (``color_in_data[1564]`` into slice 3, fast corner).

@@ -87,3 +87,7 @@ route-top-17,mru,route,0.0,0.0,11.0,,0,704.1,7115,81.3
 eco-b0,mru_slice,eco,0.0,0.0,6.5,,0,2729.7,18740,56.2
 eco-b0,mru_writeback,eco,0.0,0.0,7.8,,0,2057.4,15637,55.3
 eco-b0,mru,eco,0.0,0.0,6.0,,0,705.1,7132,81.3
+route-slice-12,mru_slice,route,0.0,0.0,6.2,,0,2702.1,18414,55.7
+route-top-18,mru,route,0.0,0.0,8.7,,0,701.8,7105,81.3
+route-top-19,mru,route,-8.7,-8.7,11.5,,0,710.3,7067,81.3
+route-top-20,mru,route,0.0,0.0,13.5,,0,710.2,7242,81.3
