@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the bump points of the top's drop analysis, as the [power] sources of signoff/mru.toml."""
+"""Writes the bump points of the top's drop analysis, signoff/bumps.toml, which both revisions' top
+configurations include."""
 import re
 import sys
 
@@ -47,6 +48,7 @@ def main():
     right = values["TOP_CORE_RIGHT"]
     top = values["TOP_CORE_TOP"]
     print("# Written by scripts/bumps.py from flow/floorplan.mk.")
+    print("[power]")
     for rail in ("VDD", "VSS"):
         print(f"sources.{rail} = [")
         for bump in points(rail, right, top):
