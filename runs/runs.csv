@@ -91,3 +91,9 @@ route-slice-12,mru_slice,route,0.0,0.0,6.2,,0,2702.1,18414,55.7
 route-top-18,mru,route,0.0,0.0,8.7,,0,701.8,7105,81.3
 route-top-19,mru,route,-8.7,-8.7,11.5,,0,710.3,7067,81.3
 route-top-20,mru,route,0.0,0.0,13.5,,0,710.2,7242,81.3
+release-1.0,mru_slice,signoff,0.0,0.0,8.0,,0,2702.1,18414,55.7
+release-1.0,mru_writeback,signoff,0.0,0.0,6.5,,0,2054.3,15589,55.3
+release-1.0,mru,signoff,0.0,0.0,14.4,,0,710.2,7242,81.3
+release-1.0,mru_slice_b0,signoff,0.0,0.0,5.6,,0,2705.1,18466,55.8
+release-1.0,mru_writeback_b0,signoff,0.0,0.0,6.8,,0,2057.4,15637,55.3
+release-1.0,mru_b0,signoff,0.0,0.0,9.4,,0,710.8,7252,81.3
