@@ -376,7 +376,9 @@ A quick analysis of the floorplan's grid with the partitions at their own runs' 
 1.04% (VSS), with the worst points at slices 0 and 3, the ends of the stack farthest from a bump row of that
 rail. The M8 density was the largest single step (VSS 1.16% to 1.04%). Twice as many partition supply pins
 (a pair every 2.7 um) changed nothing in that analysis and cost the slice 14 ps of setup, so the partitions
-keep a pair every 5.4 um. The sign-off figures are in the run records.
+keep a pair every 5.4 um. The closing sign-off run (release-1.0) read 0.99% (VDD) and 1.13% (VSS) at the
+top, above the estimate because the partitions' power rose with the sustained workload (22.0 mW a slice and
+23.7 mW for the writeback, against 20.3 and 22.2), and 0.58% and 0.65% inside the slice and the writeback.
 
 Partition budgets
 -----------------

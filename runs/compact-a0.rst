@@ -184,6 +184,8 @@ Sign-off runs of this round
      - levels, record
      - the partitions' runs above failed; the drop passed
 
+The closing run (``runs/release-1.0.rst``) passed all three A0 levels on the final layouts.
+
 Clock trunks
 ------------
 
