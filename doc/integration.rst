@@ -323,6 +323,9 @@ The B0 constraints are read from ``constraints/b0/`` under the A0 names. ``B0_SD
   time, so its slack can differ slightly. We have read each A0 and B0 file back in OpenSTA on the hand-off
   netlist and parasitics, with no warning.
 - The top's timing views are written from the flow SDC (``constraints/mru.sdc``, and ``constraints/b0/mru.sdc``
-  for B0), as the partitions' are.
+  for B0), as the partitions' are, with its driving cell left out: the timing-model writer would count the
+  driver into every arc from an input (up to 113 ps of setup and 60 ps of hold at SS on
+  ``color_in_config``, seen in the A0 view written before this rule). The partitions' flow SDCs name no
+  driving cell. The chip times its own driver into the unit's input pins.
 
 Nothing compares the hand-off views with the sign-off runs. The manifest only records what was delivered.
