@@ -48,10 +48,51 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   set parasitics "estimated from placement"
 }
 
+# NETS BEHIND CLOCK GATES
+# The timer marks no pin behind a clock gate as a clock pin, so these nets are found by walking
+# forward from each gate's GCLK through the buffers and inverters of the tree below it. Sign-off holds
+# them to the data-net limit, and they are reported apart from the data nets.
+set gated_nets [dict create]
+set frontier {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm GCLK]
+    if {$iterm eq "NULL"} {
+      fail "clock gate [$inst getName] has no GCLK pin"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  set name [$net getName]
+  if {[dict exists $gated_nets $name]} {
+    continue
+  }
+  dict set gated_nets $name 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      continue
+    }
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend frontier [$out getNet]
+      }
+    }
+  }
+}
+
 # SLEW ON DATA NETS
-# A net counts once, at its worst pin. Clock nets have limits of their own and are left out.
+# A net counts once, at its worst pin. Clock nets have limits of their own and are left out, and the
+# nets behind clock gates are counted apart.
 set data_nets 0
 set slow_nets {}
+set gated_count 0
+set gated_slow {}
 foreach net [get_nets *] {
   set worst 0.0
   set worst_pin ""
@@ -70,11 +111,22 @@ foreach net [get_nets *] {
   if {$clock} {
     continue
   }
+  if {[dict exists $gated_nets [get_full_name $net]]} {
+    incr gated_count
+    if {$worst > $slew_limit} {
+      lappend gated_slow [list [get_full_name $net] $worst $worst_pin]
+    }
+    continue
+  }
   incr data_nets
   if {$worst > $slew_limit} {
     lappend slow_nets [list [get_full_name $net] $worst $worst_pin]
   }
 }
+if {[dict size $gated_nets] > 0 && $gated_count == 0} {
+  fail "none of the [dict size $gated_nets] nets behind clock gates was found by the timer"
+}
+set gated_slow [lsort -real -decreasing -index 1 $gated_slow]
 set slow_nets [lsort -real -decreasing -index 1 $slow_nets]
 
 # HOLD ENDPOINTS
@@ -98,6 +150,12 @@ foreach item [lrange $slow_nets 0 [expr {$listed - 1}]] {
   puts $report [format "  %-60s %7.1f ps at %s" $net $slew $pin]
 }
 puts $report ""
+puts $report "[llength $gated_slow] of $gated_count nets behind clock gates over $slew_limit ps"
+foreach item [lrange $gated_slow 0 [expr {$listed - 1}]] {
+  lassign $item net slew pin
+  puts $report [format "  %-60s %7.1f ps at %s" $net $slew $pin]
+}
+puts $report ""
 puts $report "[llength $hold_ends] hold endpoints under $hold_limit ps"
 foreach item [lrange $hold_ends 0 [expr {$listed - 1}]] {
   lassign $item end slack start
@@ -108,6 +166,10 @@ close $report
 set summary "[llength $slow_nets] of $data_nets data nets over $slew_limit ps"
 if {[llength $slow_nets] > 0} {
   append summary [format " (worst %.1f ps)" [lindex $slow_nets 0 1]]
+}
+append summary ", [llength $gated_slow] of $gated_count nets behind clock gates"
+if {[llength $gated_slow] > 0} {
+  append summary [format " (worst %.1f ps)" [lindex $gated_slow 0 1]]
 }
 append summary ", [llength $hold_ends] hold endpoints under $hold_limit ps"
 if {[llength $hold_ends] > 0} {
