@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Writes the bump points of the top's drop analysis, signoff/bumps.toml, which both revisions' top
 configurations include."""
+import argparse
+import math
 import re
-import sys
 
 # BUMP PATTERN
 # Rows 21.6 um apart alternate between the rails, so each rail has a row every 43.2 um. A row has a
@@ -26,15 +27,22 @@ def floorplan(path):
     return values
 
 
-def points(rail, right, top, bottom=0.54):
+def points(rail, right, top, dx=0.0, dy=0.0, bottom=0.54):
+    """The pads of one rail, each as its points. dx (a multiple of the strap pitch, so that each bump
+    stays on a strap of its rail) and dy shift the whole pattern against the die."""
     rows = []
-    row = 0
+    first = FIRST_ROW[rail] + dy
+    row = math.floor((bottom - PAD_POINTS[0] - first) / ROW_PITCH)
     while True:
-        y = FIRST_ROW[rail] + row * ROW_PITCH
+        y = first + row * ROW_PITCH
         if y + PAD_POINTS[-1] > top:
             break
         shift = (row % 2) * 3 * STRAP_PITCH
-        x = FIRST_STRAP[rail] + shift
+        x = FIRST_STRAP[rail] + dx + shift
+        while x - BUMP_PITCH - STRAP_HALF_WIDTH >= 0:
+            x -= BUMP_PITCH
+        while x - STRAP_HALF_WIDTH < 0:
+            x += BUMP_PITCH
         while x + STRAP_HALF_WIDTH <= right:
             if y + PAD_POINTS[0] >= bottom:
                 rows.append([(x, y + offset) for offset in PAD_POINTS])
@@ -44,14 +52,23 @@ def points(rail, right, top, bottom=0.54):
 
 
 def main():
-    values = floorplan(sys.argv[1] if len(sys.argv) > 1 else "flow/floorplan.mk")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("floorplan", nargs="?", default="flow/floorplan.mk")
+    parser.add_argument("--offset", nargs=2, type=float, default=(0.0, 0.0), metavar=("DX", "DY"),
+                        help="shift of the pattern in um; DX a multiple of the strap pitch, 7.2 um")
+    args = parser.parse_args()
+    dx, dy = args.offset
+    if abs(dx / STRAP_PITCH - round(dx / STRAP_PITCH)) > 1e-6:
+        parser.error(f"DX {dx} is not a multiple of the strap pitch {STRAP_PITCH}")
+    values = floorplan(args.floorplan)
     right = values["TOP_CORE_RIGHT"]
     top = values["TOP_CORE_TOP"]
-    print("# Written by scripts/bumps.py from flow/floorplan.mk.")
+    offset = f" at an offset of ({dx:g}, {dy:g}) um" if (dx, dy) != (0.0, 0.0) else ""
+    print(f"# Written by scripts/bumps.py from {args.floorplan}{offset}.")
     print("[power]")
     for rail in ("VDD", "VSS"):
         print(f"sources.{rail} = [")
-        for bump in points(rail, right, top):
+        for bump in points(rail, right, top, dx, dy):
             print("  " + " ".join(f'["M9", {x:.2f}, {y:.1f}],' for x, y in bump))
         print("]")
 
