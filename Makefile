@@ -23,6 +23,7 @@ include checks/checks.mk
 include checks/flat.mk
 include checks/signoff.mk
 include scripts/handoff.mk
+include scripts/bump_offsets.mk
 include flow/floorplan.mk
 export FLOW_HOME
 OPENROAD ?= openroad -no_init -exit
