@@ -177,9 +177,10 @@ out.
      - The drop is analysed at one offset of the chip's bump pattern. Another offset changes the bumps
        over the unit, and VSS is within 0.1 point of its share.
      - medium
-     - The Integration note requires each unit to sit on the bump pattern's grid as analysed. Other offsets
-       are not analysed, which is listed as open.
-     - the top's ir check at the analysed offset
+     - The Integration note requires each unit to sit on the bump pattern's grid as analysed. Five other
+       offsets were analysed: two miss 1.2% (1.267% VSS, 1.249% VDD), where a rail has four rows of bumps
+       over the unit instead of five. Listed as open.
+     - the top's ir check at the analysed offset; bump-offsets-1
    * - F6
      - 56.064 um is not a multiple of 5.4 um, so the writeback's M6 straps fall at a different offset in each
        quarter and some slice M6 pins face a strap.

@@ -200,9 +200,9 @@ adds to the top's at its supply pins. The top's straps are set in ``flow/pdn_top
      - ``VDD`` and ``VSS`` on M6
      - 0.8%
 
-Each RAM is counted at 2.0 mW. In the top's sign-off of run signoff-top-4 (``runs/compact-a0.rst``) the
-whole unit drew 117 mW at the typical corner over the sustained workload, which is an estimate because it rests
-on the RAMs' typical view.
+Each RAM is counted at 2.0 mW. In the top's sign-off of the release run (``runs/release-1.0.rst``) the
+whole unit drew 117.0 mW at the typical corner over the sustained workload, which is an estimate because it
+rests on the RAMs' typical view.
 
 The drop analysis feeds the top's M9 straps at bump positions alone, so the chip's bump map must be at least as
 dense over the unit as this pattern:
@@ -213,11 +213,17 @@ dense over the unit as this pattern:
   shifted by 21.6 um
 - each bump is a 16 um pad, taken as three points 6 um apart along the strap beneath it
 
-``scripts/bumps.py`` writes the coordinates for the top's outline into ``signoff/mru.toml`` under
-``[power]``, with the first VDD row 19.2 um and the first VSS row 40.8 um above the die's origin. The unit
-must sit on the chip's bump pattern at that offset, since no other offset has been analysed. The analysis holds each point at the supply voltage,
-so the drop in the bumps and the package is the chip's. In signoff-top-4 the top read 0.99% on VDD and 1.14%
-on VSS against its 1.2%.
+``scripts/bumps.py`` writes the coordinates for the top's outline into ``signoff/bumps.toml``, which both
+revisions' top configurations include, with the first VDD row 19.2 um and the first VSS row 40.8 um above the
+die's origin. The analysis holds each point at the supply voltage, so the drop in the bumps and the package
+is the chip's. In the release run the top read 0.99% on VDD and 1.13% on VSS against its 1.2%
+(``runs/release-1.0.rst``).
+
+The unit must sit on the chip's bump pattern at that offset. A study of other offsets
+(``runs/bump-offsets.rst``, bump-offsets-1) found two that miss 1.2%: 1.267% on VSS with the pattern 8.4 um
+further north, and 1.249% on VDD with it 30 um further north. At both, one rail has only four rows of pads
+over the unit's 226.56 um height instead of five. Four other offsets, each with five rows of both rails, met
+1.2%; the remaining offsets were not analysed.
 
 RAM models
 ----------

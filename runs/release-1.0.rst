@@ -1,43 +1,42 @@
 release-1.0: the closing make signoff
 =====================================
 
-One ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit ``4fa1014`` on an empty build
-folder, at the make defaults (four threads for the flow, eight jobs for each sign-off run). It rebuilt
-every level of A0 to GDS, ran the B0 ECO on each, signed off the six configurations one at a time and ran
-the own checks. Its layouts are the same as the working folder's at that commit: every A0 and B0 DEF
-compared equal byte for byte. The run took 120 minutes, about 105 of them in the six sign-off runs.
+One ``make signoff`` ran from a clean clone of commit ``4530d68`` on an empty build folder, at the make
+defaults (four threads for the flow, eight jobs for each sign-off run). The clone stood beside the working
+folder, so the sign-off command found the reference copy of the locked limits and ran its lock check, and
+the run did not record (no ``SIGNOFF_ARGS``), so each record check compared the run's figures with the
+committed ``runs/signoff.csv``. It rebuilt every level of A0 to GDS, ran the B0 ECO on each, signed off the
+six configurations one at a time and ran the own checks. It took 117.5 minutes and ended::
+
+   PASS signoff: every level and revision, and every own check
+
+Every A0 and B0 DEF of this run compared equal byte for byte with those of the earlier closing run
+(commit ``4fa1014``, below) and of the working folder's build.
 
 Sign-off
 --------
 
 ::
 
-   SIGNOFF PASS mru_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS mru_writeback: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS mru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-   SIGNOFF PASS mru_slice_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS mru_writeback_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL mru_b0 (not signed off): 28 passed; failed: ir; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS mru_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mru_writeback: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mru: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mru_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mru_writeback_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mru_b0: 31 passed; not applicable: antenna, rebuilt, faults
 
-The B0 top's drop check could not run:
+Lock and record passed in all six, for example in ``mru_b0``::
 
-::
+   lock: files: 0 of 3 locked files are missing or changed
+   record: listed: 0 figures are not in runs/signoff.csv (--record writes them)
+   record: measured: 0 recorded figures were not measured
+   frozen: clock_tree, logic, placement, pins, pin_order, outline: 0 changes each
+   ir: drop/VDD: 0.991 % (at most 1.2), 6.94 mV at u_slice0 (64.308, 195.849)
+   ir: drop/VSS: 1.135 % (at most 1.2), 7.95 mV at u_slice3 (64.308, 27.273)
+   electrical: slew/func/SS: 0 pins over; worst clkbuf_8_3_0_core_clk/A 0.06888 ns (at most 0.075)
 
-   ERROR ir           0 of 2 items passed, 476 s
-           error drop/VDD: power.sources: ['M9', 30.28, 229.2] lies on no wire of VDD
-           error drop/VSS: power.sources: ['M9', 5.08, 250.8] lies on no wire of VSS
-
-Its configuration carried its own copy of the first floorplan's bump points, two rows of which lie above
-the new outline. The points now stand in one generated file, ``signoff/bumps.toml``, which both top
-configurations include (commit ``a007285``; the A0 points are unchanged). The whole ``mru_b0`` run was then
-made again in the same clone, on the same build, at that commit:
-
-::
-
-   PASS  ir           2 of 2 items passed, 625 s
-   drop/VDD 0.991 % (at most 1.2), drop/VSS 1.135 % (at most 1.2)
-   figures: setup_slack_ns=0.023351 hold_slack_ns=0.009416 power_mw=117.04
-   SIGNOFF PASS mru_b0: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+The antenna check has nothing to judge (the kit has no antenna rules), no view is rebuilt from a
+characteriser and no fault is planted. Frozen applies to the B0 configurations, and levels to the tops.
 
 Per configuration (sign-off's figures, slack at its worst corner and mode):
 
@@ -86,7 +85,7 @@ Per configuration (sign-off's figures, slack at its worst corner and mode):
      - 0.65% / 0.64%
      - 69.1 ps, 75 ps
      - 48, 0
-   * - ``mru_b0`` (rerun)
+   * - ``mru_b0``
      - PASS
      - +23.4
      - +9.4
@@ -94,32 +93,39 @@ Per configuration (sign-off's figures, slack at its worst corner and mode):
      - 68.9 ps, 75 ps
      - 10, 0
 
-Hold counts 5 ps of uncertainty in A0 and 10 ps in B0. ``runs/signoff.csv`` holds the figures that these
-runs recorded.
+Hold counts 5 ps of uncertainty in A0 and 10 ps in B0. The figures lie within sign-off's record bar of
+``runs/signoff.csv``, which the earlier closing run and its ``mru_b0`` rerun wrote.
 
 Own checks
 ----------
 
-Every own check of the closing run passed:
+Every own check passed (excerpts of the run's log, paths shortened):
 
 ::
 
-   utilization 52.2%    mru_slice: floorplan and scan targets met
-   utilization 51.5%    mru_writeback: floorplan and scan targets met
-   PASS reset rtl: no control output unknown in 73 core and 83 fabric cycles after reset
+   mru_slice: floorplan and scan targets met          (utilization 52.2%)
+   mru_writeback: floorplan and scan targets met      (utilization 51.5%)
+   mru: floorplan and scan targets met
+   PASS reset rtl: no control output unknown in 73 core and 83 fabric cycles after reset, 20/20 color, 16/16 pointer and 4/4 mask beats
+   PASS reset synth: (the same)
+   PASS scan mru_slice: 7 chains of 72 to 595 flops shifted 1197 times
+   PASS scan mru_writeback: 5 chains of 623 to 624 flops shifted 1255 times
    PASS scan mru: 35 chains of 72 to 624 flops shifted 1255 times
    PASS cells mru_slice: SLVT 0.9% of cells (limit 25%), hold buffers 2.58% of cell area (limit 8%)
    PASS cells mru_writeback: SLVT 0.3% of cells (limit 25%), hold buffers 5.64% of cell area (limit 8%)
    PASS cells mru: SLVT 1.1% of cells (limit 25%), hold buffers 4.13% of cell area (limit 8%)
-   PASS flat timing final: every mode and corner
-   PASS B0 record mru_slice (52 of 19374 A0 instances changed, largest move 0.000 um)
-   PASS B0 record mru_writeback (48 of 17211, 0.000 um)
-   PASS B0 record mru (10 of 12258, 0.000 um)
-   PASS cells mru_slice (B0): SLVT 0.9% of cells, hold buffers 2.69% of cell area
-   PASS cells mru_writeback (B0): SLVT 0.2% of cells, hold buffers 5.68% of cell area
-   PASS cells mru (B0): SLVT 1.1% of cells, hold buffers 4.20% of cell area
-   Verdict: EQUIVALENT (B0 against A0, each level)
-   PASS flat timing final (B0 netlists and constraints): every mode and corner
+   PASS flat timing final: every mode and corner, in build/flat/final/summary.txt
+   mru_slice: 52 of 19374 A0 instances changed (52 added), limit 581 (3%); largest move 0.000 um, limit 2 um
+   mru_writeback: 48 of 17211 A0 instances changed (48 added), limit 516 (3%); largest move 0.000 um, limit 2 um
+   mru: 10 of 12258 A0 instances changed (10 added), limit 367 (3%); largest move 0.000 um, limit 2 um
+   PASS B0 record mru_slice / mru_writeback / mru
+   PASS cells mru_slice: SLVT 0.9% of cells (limit 25%), hold buffers 2.69% of cell area (limit 8%)      (B0)
+   PASS cells mru_writeback: SLVT 0.2% of cells (limit 25%), hold buffers 5.68% of cell area (limit 8%)  (B0)
+   PASS cells mru: SLVT 1.1% of cells (limit 25%), hold buffers 4.20% of cell area (limit 8%)            (B0)
+   Verdict: EQUIVALENT (exit 0), for each level's B0 netlist against its A0 netlist
+   PASS flat timing final: every mode and corner, in build/flat/b0/summary.txt
+   PASS handoff-a0: build/handoff/a0
+   PASS handoff-b0: build/handoff/b0
 
 Flat timing, worst over both modes and corners:
 
@@ -136,6 +142,24 @@ Flat timing, worst over both modes and corners:
      - +25.8, the same path
      - +8.2, a scan path inside the writeback's mask table, fast
 
-The late-change report of A0 lists the partitions' slowest nets and thinnest hold ends against B0's
-targets: the writeback had 7 data nets over 75 ps (worst 78.5 ps) and 17 hold ends under 10 ps, which its
-B0 ECO mended (30 slew and 18 hold buffers).
+The late-change report now counts the nets behind clock gates apart from the data nets. On A0, against
+B0's targets, the writeback had 7 data nets over 75 ps (worst 78.5 ps) and 17 hold ends under 10 ps at SS,
+which its B0 ECO mended (30 slew and 18 hold buffers); no net behind a clock gate was over 75 ps at any
+level. On B0 the slowest data nets at SS are 65.3 ps (slice), 70.4 ps (writeback) and 64.7 ps (top), and
+the slowest nets behind clock gates 73.8, 55.5 and 38.7 ps.
+
+The earlier closing run
+-----------------------
+
+The first ``make signoff SIGNOFF_ARGS=--record`` from a clean clone, of commit ``4fa1014``, gave SIGNOFF PASS
+for five configurations and failed ``mru_b0``, whose drop check could not run::
+
+   ERROR ir           0 of 2 items passed, 476 s
+           error drop/VDD: power.sources: ['M9', 30.28, 229.2] lies on no wire of VDD
+           error drop/VSS: power.sources: ['M9', 5.08, 250.8] lies on no wire of VSS
+
+That configuration carried its own copy of the first floorplan's bump points, two rows of which lie above
+the present outline. Commit ``a007285`` put the points in one generated file, ``signoff/bumps.toml``, that
+both top configurations include, and a rerun of ``mru_b0`` on the same build passed. That run recorded its
+figures, so its record checks wrote ``runs/signoff.csv``, and it ran in a folder without the reference copy
+of the locked limits, so its lock checks were not applicable. The release run above settles both.
