@@ -1,5 +1,5 @@
 bump-offsets-1: the top's drop at other offsets of the chip's bump pattern
-=========================================================================
+==========================================================================
 
 The top's sign-off analyses its static drop with the chip's bumps at one offset against the die
 (``signoff/bumps.toml``, written by ``scripts/bumps.py``), and the Integration note requires the chip to
