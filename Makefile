@@ -17,6 +17,13 @@ CLOCKS_mru := core_clk fabric_clk
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 
+# RAM VIEWS
+# The kit's typical view of the RAM, scaled to the slow and fast corners.
+RAM_VIEWS := $(BUILD)/ram
+RAM_VIEW_SS := $(RAM_VIEWS)/fakeregfile_128x64_slow.lib
+RAM_VIEW_FF := $(RAM_VIEWS)/fakeregfile_128x64_fast.lib
+RAM_VIEW_TT = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
 include tools/tools.mk
 include tools/checks.mk
 include checks/checks.mk
@@ -35,6 +42,7 @@ final = $(BUILD)/$(1)/final
 # The hooks after the clock tree read the flow SDC again, which the flow no longer names by then, so
 # it comes twice.
 orfs = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/place \
+  RAM_VIEW_SS=$(RAM_VIEW_SS) RAM_VIEW_FF=$(RAM_VIEW_FF) \
   SDC_FILE=$(abspath $(SDC_$(1))) BLOCK_SDC=$(abspath $(SDC_$(1))) \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
@@ -54,12 +62,15 @@ $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level
 # database also gets a DEF and a netlist, because the open tools cannot read the database.
 # $(1) level
 define netlist_rule
-$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1))
+$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1)) $(RAM_VIEW_SS) $(RAM_VIEW_FF)
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/synth/$(1).v $$@
 	cp $(SDC_$(1)) $$(@D)/1_2_yosys.sdc
 	rm -f $$(@D)/1_synth.odb
 endef
+
+$(RAM_VIEW_SS) $(RAM_VIEW_FF) &: scripts/ram_views.py
+	python3 scripts/ram_views.py write $(RAM_VIEWS)
 
 # The flow's own Makefile knows which stages are out of date, but not the hooks: FROM=STAGE (such as
 # 3_3_place_gp) starts again at that stage. Each stage is asked for in turn, since the flow cannot

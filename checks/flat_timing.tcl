@@ -131,11 +131,6 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
-# The partitions derate their RAMs' typical-only view twice as far as the cells. The top's
-# constraints have no RAM to derate, so the partitions' derate is repeated here.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-
 # ANNOTATION
 # Drivers with no wire in the files. Constant drivers and drivers without loads need none, and
 # neither do clock nets while the clocks are ideal. All others count.

@@ -1,13 +1,10 @@
 # UNCERTAINTY AND DERATES
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
+# The RAM's slow and fast views are its typical view scaled to the corner (scripts/ram_views.py), so
+# its arcs take the cells' derates.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-
-# The kit gives the mask RAMs a typical view only, so their arcs are derated
-# twice as far as the cells'.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # DESIGN RULES
 set_max_transition 100 [current_design]

@@ -21,7 +21,7 @@ sdc = ["constraints/b0/mru_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { slow = "build/ram/fakeregfile_128x64_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "build/ram/fakeregfile_128x64_fast.lib" }
 model = ["model/fakeregfile_128x64.v"]
 
 [[macro]]

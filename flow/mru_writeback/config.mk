@@ -10,12 +10,12 @@ export DESIGN_NICKNAME = mru_writeback
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(RAM_VIEW_SS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
-# The RAM has a typical view only, which stands in at both corners.
+# The RAM's views are the kit's typical one scaled to each corner, which the make call names.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_VIEW_SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_VIEW_FF)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # FLOORPLAN
