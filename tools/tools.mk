@@ -5,14 +5,14 @@ POPPY ?= poppy
 FLOW_HOME ?= /opt/orfs/flow
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-# $(1) SS, TT or FF. The RAM has a typical view only.
+# $(1) SS, TT or FF. The RAM's slow and fast views are the typical one scaled (RAM_VIEW_SS, _FF).
 corner_libs = $(foreach vt,RVT LVT SLVT,\
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
-  $(ASAP7_LIB)/fakeregfile_128x64.lib
+  $(RAM_VIEW_$(1))
 SLOW_LIBS := $(call corner_libs,SS)
 TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
