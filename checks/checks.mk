@@ -114,7 +114,7 @@ CHECK_FAST_LIBS := $(foreach vt,RVT LVT SLVT,\
   $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
   $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
   $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz) \
-  $(CHECK_KIT)/lib/NLDM/fakeregfile_128x64.lib
+  $(RAM_VIEW_FF)
 CHECK_LIBS_ss = $(SLOW_LIBS)
 CHECK_LIBS_ff = $(CHECK_FAST_LIBS)
 
@@ -138,6 +138,27 @@ $(foreach level,$(CHECK_LEVELS),report-late-$(level)): report-late-%:
 	failed=0; $(foreach mode,func shift,$(foreach corner,ss ff,$(call late_run,$*,$(mode),$(corner)) || failed=1;)) \
 	  for run in $(call late_runs,$*); do [ ! -f $(CHECKS)/late/$$run.rpt ] || cat $(CHECKS)/late/$$run.rpt; done \
 	  > $(CHECKS)/late/$*.rpt; exit $$failed
+
+# RAM PATHS
+# The worst setup and hold path into and out of each RAM, by its clock pin, in each mode at the slow
+# and the fast corner. It reports and judges nothing, but fails when a run cannot finish.
+RAM_LEVELS := mru_slice mru_writeback
+
+# $(1) level, $(2) mode, $(3) corner
+ram_run = ( run=$(CHECKS)/ram/$(1)_$(2)_$(3); LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+  ODB_FILE=$(call check_results,$(1))/$(CHECK_STAGE).odb SDC_FILE=$(abspath constraints/$(1)_$(2).sdc) \
+  SPEF_FILE=$(CHECK_SPEF_$(1)_$(3)) LIB_FILES="$(CHECK_LIBS_$(3))" \
+  FLOW_HOME=$(FLOW_HOME) REPORT_FILE=$$run.rpt $(LAYOUT) checks/ram_paths.tcl > $$run.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL) ' $$run.log; [ $$status -eq 0 ] && grep -q '^PASS ' $$run.log \
+  || { grep -q '^FAIL ' $$run.log || echo "FAIL RAM paths $(1) $(2) $(3): the run stopped, see $$run.log"; false; } )
+
+.PHONY: report-ram $(foreach level,$(RAM_LEVELS),report-ram-$(level))
+report-ram: $(foreach level,$(RAM_LEVELS),report-ram-$(level))
+$(foreach level,$(RAM_LEVELS),report-ram-$(level)): report-ram-%:
+	mkdir -p $(CHECKS)/ram && rm -f $(CHECKS)/ram/$*_*
+	failed=0; $(foreach mode,func shift,$(foreach corner,ss ff,$(call ram_run,$*,$(mode),$(corner)) || failed=1;)) \
+	  cat $(foreach mode,func shift,$(foreach corner,ss ff,$(CHECKS)/ram/$*_$(mode)_$(corner).rpt)) 2>/dev/null \
+	  > $(CHECKS)/ram/$*.rpt; exit $$failed
 
 # CLOCK TREES
 # Insertion delay and skew of each clock at each level, flops and macros apart, at the slow and the

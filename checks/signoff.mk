@@ -33,7 +33,7 @@ signoff-build:
 signoff-checks:
 	$(MAKE) --no-print-directory check-mru_slice check-mru_writeback check-mru
 	$(MAKE) --no-print-directory check-reset-rtl check-reset-synth
-	$(MAKE) --no-print-directory check-scan check-cells report-late report-clocks $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory check-scan check-cells report-late report-clocks report-ram $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final
 	$(MAKE) --no-print-directory check-b0-record report-b0 equivalence-b0
 	$(MAKE) --no-print-directory flat-timing-b0
