@@ -230,9 +230,13 @@ RAM models
 
 The six RAMs are the kit's ``fakeregfile_128x64``, which comes with a typical Liberty view only and no layout.
 
-- The typical view is used at every corner. Its cell delays are derated by 10% both ways in the constraints, in
-  place of the 5% of the standard cells, and every figure through a RAM, the partitions' SS and FF views
-  included, is an estimate.
+- The slow and fast corners are timed on views of our own, the typical view scaled by the kit's own cells:
+  1.662 at SS for delays, transitions, setup and hold (clock to output 362 ps, checks 83 ps), and 0.661 at FF
+  for delays and transitions, with setup and hold kept at 50 ps. The Plan, section RAM corners, derives the
+  scale, and ``scripts/ram_views.py`` writes the views into ``build/ram/``. The RAMs take the cells' 5%
+  derates on top. Every figure through a RAM, the partitions' SS and FF views included, is an estimate on
+  these kit-scaled views, and a chip that has characterized views of the RAM should time the unit again
+  with them.
 - Each RAM is an empty cell named ``fakeregfile_128x64`` in the GDS, so DRC and LVS of the merged GDS see no
   RAM geometry.
 - The behavioural model ``model/fakeregfile_128x64.v`` returns a corrupted word (the inverted old word) when a

@@ -200,9 +200,38 @@ Memories
 All six RAMs are the kit's two-clock ``fakeregfile_128x64`` (8.36 x 33.6 um, 7-bit addresses, 64-bit words, bit
 write mask, one-cycle read, pins on the west edge on M4, M1 to M4 blocked over the whole macro). Each sits
 behind the wrapper ``mru_ram_128x64`` with our own behavioural model, which corrupts a word that is read and
-written on one edge. The kit ships only a typical timing view, so the RAMs get a 10% derate, and every figure
-that rests on them is an estimate. Their inputs need 50 ps of hold at every corner, and their clocks are
-planned early against the registers that feed them.
+written on one edge. Their clocks are planned early against the registers that feed them.
+
+RAM corners
+~~~~~~~~~~~
+
+The kit ships only a typical timing view of the RAM (0.7 V, 25 C): clock to output 218 ps, setup and hold 50
+ps. We time the slow and fast corners on views of our own, which scale the typical view by how much the
+kit's own cells slow down or speed up at each corner.
+
+- The scale is read from BUFx4, INVx2 and DFFHQNx1 in the RVT, LVT and SRAM flavours, at SS, TT and FF. For
+  each timing arc we take the middle point (index 3 of 7 on both axes) of every delay (``cell_rise``,
+  ``cell_fall``), transition (``rise_transition``, ``fall_transition``) and setup table, and divide the corner's
+  value by the typical one.
+- The slow scale is the largest of these ratios, 1.662, from the SRAM-flavour flop's output rise transition.
+  The largest delay ratio is 1.557 (the same flop's clock to output, falling) and the largest setup ratio
+  1.572 (the RVT flop). The fast scale is the smallest delay or transition ratio, 0.661, from the same
+  transition.
+- Setup tables whose middle point at TT is under 10 ps are listed but left out (0 ps, -5 ps and 6.7 ps in
+  the kit). Their ratios come from a small difference of internal delays and say nothing about a 50 ps check.
+- The slow view multiplies every delay, transition, setup and hold table by 1.662: clock to output 362 ps,
+  setup and hold 83 ps. The fast view multiplies delays and transitions by 0.661 (clock to output 144 ps)
+  and keeps setup and hold at the typical 50 ps, so that no check is scaled below the typical view.
+- ``scripts/ram_views.py derive`` prints every arc and ratio, and ``write`` makes the views in
+  ``build/ram/``, each with a header that names its source and scale. They are never committed.
+- The flow's repairs, the partitions' timing views, flat timing, the own checks and every sign-off
+  configuration take the views at SS and FF and the kit's view at TT. The RAMs take the cells' 5% derates
+  on top. With the scale that is 1.75 times the typical clock to output at SS, against 1.10 for the typical
+  view derated by 10%, which the constraints used before.
+
+Figures through the RAMs are estimates on these kit-scaled views. On the release 1.0 layouts the scaled views
+moved the worst RAM path, from the slice's pointer RAM into ``sample_low_c3``, from +132.3 ps to -11.0 ps at
+SS. The flow's repairs had left it alone at +132 ps, and with the views they size it (run ram-corners-1).
 
 Sizes
 -----
