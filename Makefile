@@ -71,6 +71,8 @@ endef
 
 $(RAM_VIEW_SS) $(RAM_VIEW_FF) &: scripts/ram_views.py
 	python3 scripts/ram_views.py write $(RAM_VIEWS)
+.PHONY: ram-views
+ram-views: $(RAM_VIEW_SS) $(RAM_VIEW_FF)
 
 # The flow's own Makefile knows which stages are out of date, but not the hooks: FROM=STAGE (such as
 # 3_3_place_gp) starts again at that stage. Each stage is asked for in turn, since the flow cannot

@@ -24,6 +24,10 @@ step() {
   fi
 }
 
+# RAM VIEWS
+# Every sign-off configuration names them.
+step ram-views make --no-print-directory ram-views
+
 # FUNCTION
 # The three levels share one testbench, so their runs go side by side, four cores each.
 for level in mru mru_slice mru_writeback; do
