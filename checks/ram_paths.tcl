@@ -58,6 +58,7 @@ set report [open $::env(REPORT_FILE) w]
 puts $report "$label: $::env(ODB_FILE) with $::env(SDC_FILE)"
 puts $report "Libraries: [join $::env(LIB_FILES) { }]"
 set rows 0
+set classes_found 0
 foreach ram [lsort [lmap cell $rams {get_full_name $cell}]] {
   foreach clock_pin {wclk rclk} {
     set clock_names [lsort -unique [get_full_name [get_property [get_pins $ram/$clock_pin] clocks]]]
@@ -85,6 +86,7 @@ foreach ram [lsort [lmap cell $rams {get_full_name $cell}]] {
       if {[llength [lindex $options 1]] == 0} {
         continue
       }
+      incr classes_found
       set setup [worst max {*}$options]
       set hold [worst min {*}$options]
       foreach {kind result} [list setup $setup hold $hold] {
@@ -104,4 +106,4 @@ close $report
 if {$rows == 0} {
   fail "no RAM path class was found"
 }
-puts "PASS RAM paths $label: $rows classes in $::env(REPORT_FILE)"
+puts "PASS RAM paths $label: $classes_found classes on [llength $rams] RAMs in $::env(REPORT_FILE)"
