@@ -409,6 +409,32 @@ keep a pair every 5.4 um. The closing sign-off run (release-1.0) read 0.99% (VDD
 top, above the estimate because the partitions' power rose with the sustained workload (22.0 mW a slice and
 23.7 mW for the writeback, against 20.3 and 22.2), and 0.58% and 0.65% inside the slice and the writeback.
 
+Drop at other bump offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip may place the unit anywhere on its bump pattern, so the top's drop has to hold at every offset of
+the pattern against the die, not only at the signed-off one. Each rail has a row of pads every 43.2 um, and a
+pad counts only if all three of its points lie on the core (0.54 to 225.72 um). A rail then has five rows over
+the unit when its southernmost counted row lies between 6.54 and 46.92 um above the die's south edge, and four
+rows otherwise. With the pattern shifted north by dy, VSS has four rows for dy between 6.12 and 8.94 um and
+VDD for dy between 27.72 and 30.54 um, modulo 43.2 um. The two offsets that missed 1.2% in bump-offsets-1
+(VSS at dy = 8.4 um, VDD at dy = 30 um) lie in these bands, and at both the worst point was the middle of an
+M6 supply pin of slice 3, the southernmost slice.
+
+We predict, before sweeping the offsets, that:
+
+- The worst offset of each rail lies at the north end of its four-row band, VSS near dy = 8.9 um and VDD
+  near dy = 30.5 um. Across the band the southernmost row moves north, away from slice 3, while the row that
+  would restore the fifth has not yet reached the core. Slice 3 stays the worst point there, because its
+  distance to the nearest row of the rail is largest at that end.
+- Outside the bands the drop stays below these peaks, since five rows leave no slice more than about 22 um
+  from a row of each rail.
+- East-west shifts change the drop much less than north-south ones. The current reaches a slice pin mostly
+  north to south, on M9 and M7, and the M8 mesh (92% of M8) spreads it east to west over a few microns.
+
+The grid is then sized on the worst offset of each rail, and the sweep in bump-offsets-2 tests the
+prediction.
+
 Partition budgets
 -----------------
 
