@@ -38,10 +38,12 @@ def points(rail, right, top, dx=0.0, dy=0.0, bottom=0.54):
         if y + PAD_POINTS[-1] > top:
             break
         shift = (row % 2) * 3 * STRAP_PITCH
-        x = FIRST_STRAP[rail] + dx + shift
-        while x - BUMP_PITCH - STRAP_HALF_WIDTH >= 0:
+        # The grid has no strap of the rail west of its first one, so a bump there feeds nothing.
+        west = FIRST_STRAP[rail]
+        x = west + dx + shift
+        while x - BUMP_PITCH > west - 1e-6:
             x -= BUMP_PITCH
-        while x - STRAP_HALF_WIDTH < 0:
+        while x < west - 1e-6:
             x += BUMP_PITCH
         while x + STRAP_HALF_WIDTH <= right:
             if y + PAD_POINTS[0] >= bottom:
