@@ -1,29 +1,46 @@
 # DROP AT OTHER BUMP OFFSETS
 # The top's drop is signed off with the chip's bump pattern at one offset against the die
-# (signoff/bumps.toml). This study shifts the pattern and runs the top's sign-off drop analysis again
+# (signoff/bumps.toml). This check shifts the pattern and runs the top's sign-off drop analysis again
 # on the routed layout in build/, with the partitions' own sign-off runs for their power, so it needs
 # a finished 'make signoff' (or the sign-off runs of mru_slice, mru_writeback and mru). Each offset
-# gets a copy of the committed files with its own bumps file, and its own output folder. It judges
-# nothing: build/bump_offsets/summary.txt lists the drop at each offset. A run whose levels or power
-# check does not pass would count the partitions at their Liberty power alone, so it fails the target,
-# as does a run whose drop check cannot finish.
-BUMP_OFFSETS ?= 0,0 0,8.4 0,10.8 0,21.6 0,30 21.6,32.4
+# gets a copy of the committed files with its own bumps file, and its own output folder.
+# build/bump_offsets/summary.txt lists the verdict and drop at each offset, and the check fails unless
+# the drop analysis passes at every offset. A run whose levels or power check does not pass would count
+# the partitions at their Liberty power alone, so it fails, as does a run whose drop check cannot finish.
+#
+# BUMP_OFFSETS holds the signed-off offset and the worst offsets that the sweep of bump-offsets-2 found
+# (runs/bump-offsets-2.rst): each rail's four-row band at its north end, east-west over the pattern's
+# period. BUMP_SWEEP is that sweep: north-south over the pattern's 43.2 um period in 2.4 um steps and
+# four points in each rail's four-row band, then east-west in strap-pair steps of 7.2 um at the worst
+# north-south offset of each rail. 'make bump-sweep' runs it into build/bump_sweep/.
+BUMP_OFFSETS ?= 0,0 0,8.9 0,30.5
+BUMP_SWEEP := $(foreach dy,0 2.4 4.8 6.2 7.2 8.0 8.9 9.6 12 14.4 16.8 19.2 21.6 24 26.4 27.8 28.8 29.6 30.5 \
+  31.2 33.6 36 38.4 40.8,0,$(dy)) $(foreach dx,7.2 14.4 21.6 28.8 36,$(dx),8.9 $(dx),30.5)
 BUMP_STUDY := $(BUILD)/bump_offsets
 # The copies stand outside build/, which each of them links to.
 BUMP_ROOTS ?= /tmp/mru-bump-offsets
 BUMP_JOBS ?= 2
 
-.PHONY: bump-offsets
+.PHONY: bump-offsets bump-sweep
 bump-offsets: $(foreach offset,$(BUMP_OFFSETS),$(BUMP_STUDY)/$(offset)/report.json)
+	rm -f $(BUMP_STUDY)/summary.txt
 	for offset in $(BUMP_OFFSETS); do \
+	  verdict=$$(sed -n 's/^\(PASS\|FAIL\)  ir.*/\1/p' $(BUMP_STUDY)/$$offset/signoff.log); \
 	  $(CHECK_PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); \
-	    print(sys.argv[2], *[i['name'] + ' ' + i['text'] for i in d['checks']['ir']['items']], sep='  ')" \
-	    $(BUMP_STUDY)/$$offset/report.json $$offset; \
-	done | tee $(BUMP_STUDY)/summary.txt
+	    print(sys.argv[2], sys.argv[3], *[i['name'] + ' ' + i['text'] for i in d['checks']['ir']['items']], sep='  ')" \
+	    $(BUMP_STUDY)/$$offset/report.json $$offset "$${verdict:-NONE}" >> $(BUMP_STUDY)/summary.txt || exit 1; \
+	done
+	cat $(BUMP_STUDY)/summary.txt
+	awk -F '  ' '$$2 != "PASS" { bad = bad " " $$1 } END { if (bad != "") { print "FAIL bump-offsets:" bad; exit 1 } }' \
+	  $(BUMP_STUDY)/summary.txt
+	@echo "PASS bump-offsets: $(words $(BUMP_OFFSETS)) offsets"
+
+bump-sweep:
+	$(MAKE) --no-print-directory -k bump-offsets BUMP_OFFSETS="$(BUMP_SWEEP)" BUMP_STUDY=$(BUILD)/bump_sweep
 
 # $(1) offset as DX,DY in um
 define bump_offset_rule
-$(BUMP_STUDY)/$(1)/report.json: scripts/bumps.py flow/floorplan.mk
+$(BUMP_STUDY)/$(1)/report.json: scripts/bumps.py flow/floorplan.mk flow/pdn_top.tcl $(BUILD)/mru/final/mru.def
 	rm -rf $(BUMP_ROOTS)/$(1) && mkdir -p $(BUMP_ROOTS)/$(1) $(BUMP_STUDY)/$(1)
 	git archive HEAD | tar -x -C $(BUMP_ROOTS)/$(1)
 	ln -s $(BUILD) $(BUMP_ROOTS)/$(1)/build

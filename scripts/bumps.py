@@ -15,7 +15,7 @@ STRAP_PITCH = 7.2
 FIRST_ROW = {"VDD": 19.2, "VSS": 40.8}
 FIRST_STRAP = {"VDD": 8.68, "VSS": 5.08}
 PAD_POINTS = (-6.0, 0.0, 6.0)
-STRAP_HALF_WIDTH = 1.0
+STRAP_HALF_WIDTH = 1.3
 
 
 def floorplan(path):
