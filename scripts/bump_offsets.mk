@@ -9,11 +9,13 @@
 # the partitions at their Liberty power alone, so it fails, as does a run whose drop check cannot finish.
 #
 # BUMP_OFFSETS holds the signed-off offset and the worst offsets that the sweep of bump-offsets-2 found
-# (runs/bump-offsets-2.rst): each rail's four-row band at its north end, east-west over the pattern's
-# period. BUMP_SWEEP is that sweep: north-south over the pattern's 43.2 um period in 2.4 um steps and
-# four points in each rail's four-row band, then east-west in strap-pair steps of 7.2 um at the worst
+# (runs/bump-offsets-2.rst): the north end of each rail's four-row band, VSS at dy = 8.9 um and VDD at
+# dy = 30.5 um, with the pattern east-west where the plan predicted (dx = 0) and where the sweep found the
+# worst drop (dx = 36 um, which leaves three pads in the row nearest slice 3 instead of four). BUMP_SWEEP
+# is that sweep: north-south over the pattern's 43.2 um period in 2.4 um steps and four points in each
+# rail's four-row band, then east-west in strap-pair steps of 7.2 um over the 43.2 um period at the worst
 # north-south offset of each rail. 'make bump-sweep' runs it into build/bump_sweep/.
-BUMP_OFFSETS ?= 0,0 0,8.9 0,30.5
+BUMP_OFFSETS ?= 0,0 0,8.9 0,30.5 36,8.9 36,30.5
 BUMP_SWEEP := $(foreach dy,0 2.4 4.8 6.2 7.2 8.0 8.9 9.6 12 14.4 16.8 19.2 21.6 24 26.4 27.8 28.8 29.6 30.5 \
   31.2 33.6 36 38.4 40.8,0,$(dy)) $(foreach dx,7.2 14.4 21.6 28.8 36,$(dx),8.9 $(dx),30.5)
 BUMP_STUDY := $(BUILD)/bump_offsets
