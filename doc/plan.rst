@@ -389,25 +389,27 @@ the partition's M6 straps, 0.288 um wide (1.32 ohm/um at 0.38 ohm a square), a V
 
 The first layout crossed the partitions with the core's M7 pairs every 10.8 um, and a slice pin's middle lay up
 to 4 um from the nearest via. That gave 2.9 mA x 1.32 ohm/um x 4 um / 2 (current leaving both ways), about
-8 mV of 14 mV, and the top read 2.0% against 1.2%. The grid now has:
+8 mV of 14 mV, and the top read 2.0% against 1.2%. Release 1.0 then had:
 
 - M7 straps over each partition, from a grid of the top's own for each partition, a pair every 2.6 um. One VSS
-  and one VDD strap, each 0.544 um wide, have their inner edges 0.1 um either side of the partition's centre
+  and one VDD strap, each 0.544 um wide, had their inner edges 0.1 um either side of the partition's centre
   line. A pin's middle is then 0.1 um from the edge of a strap of its net, which bounds the drop along the pin
-  to 2.9 mA x 1.32 ohm/um x 0.1 um, 0.4 mV, and the 28-cut via array (0.29 ohm) adds at most 0.8 mV. For a current spread along the pin the worst point between straps drops 0.02 mV. The pitch keeps
-  every strap at least 0.85 um from the partition's west and east edges, whose pins the router reaches from M7.
+  to 2.9 mA x 1.32 ohm/um x 0.1 um, 0.4 mV, and the 28-cut via array (0.29 ohm) adds at most 0.8 mV. For a
+  current spread along the pin the worst point between straps drops 0.02 mV. The pitch keeps every strap at
+  least 0.85 um from the partition's west and east edges, whose pins the router reaches from M7.
 - M8 straps 0.48 um wide and 0.04 um apart, which the deck allows below 0.5 um of width, against 1 um of
   spacing for wider straps. The mesh then covers 92% of M8 instead of 67%.
-- The core's M7 pairs every 10.8 um over the strips and channels, with the M9 straps unchanged, since each bump
-  needs a strap of its rail beneath it.
+- The core's M7 pairs every 10.8 um over the strips and channels, and M9 straps 2 um wide, a pair every
+  7.2 um, since each bump needs a strap of its rail beneath it.
 
 A quick analysis of the floorplan's grid with the partitions at their own runs' power gave 0.91% (VDD) and
 1.04% (VSS), with the worst points at slices 0 and 3, the ends of the stack farthest from a bump row of that
 rail. The M8 density was the largest single step (VSS 1.16% to 1.04%). Twice as many partition supply pins
 (a pair every 2.7 um) changed nothing in that analysis and cost the slice 14 ps of setup, so the partitions
-keep a pair every 5.4 um. The closing sign-off run (release-1.0) read 0.99% (VDD) and 1.13% (VSS) at the
+keep a pair every 5.4 um. The closing sign-off run of release 1.0 read 0.99% (VDD) and 1.13% (VSS) at the
 top, above the estimate because the partitions' power rose with the sustained workload (22.0 mW a slice and
 23.7 mW for the writeback, against 20.3 and 22.2), and 0.58% and 0.65% inside the slice and the writeback.
+That held at the signed-off offset of the bump pattern only; the next section sizes the grid for every offset.
 
 Drop at other bump offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,7 +423,7 @@ VDD for dy between 27.72 and 30.54 um, modulo 43.2 um. The two offsets that miss
 (VSS at dy = 8.4 um, VDD at dy = 30 um) lie in these bands, and at both the worst point was the middle of an
 M6 supply pin of slice 3, the southernmost slice.
 
-We predict, before sweeping the offsets, that:
+We predicted, before sweeping the offsets, that:
 
 - The worst offset of each rail lies at the north end of its four-row band, VSS near dy = 8.9 um and VDD
   near dy = 30.5 um. Across the band the southernmost row moves north, away from slice 3, while the row that
@@ -432,8 +434,82 @@ We predict, before sweeping the offsets, that:
 - East-west shifts change the drop much less than north-south ones. The current reaches a slice pin mostly
   north to south, on M9 and M7, and the M8 mesh (92% of M8) spreads it east to west over a few microns.
 
-The grid is then sized on the worst offset of each rail, and the sweep in bump-offsets-2 tests the
-prediction.
+The sweep of bump-offsets-2 (``make bump-sweep``: north-south over the whole 43.2 um period in 2.4 um steps
+with four points inside each band, then east-west in strap-pair steps of 7.2 um at each rail's worst
+north-south offset) bore this out on the released grid, rebuilt from release 1.0, north to south: each rail
+peaked at the north end of its four-row band, at slice 3, VSS at 1.273% with dy = 8.9 um and VDD at 1.273%
+with dy = 30.5 um, and the drop fell to 0.948% (VSS) and 1.036% (VDD) once the fifth row reached the core.
+East to west it did not: the worst came at dx = 36 um, VSS 1.309% and VDD 1.336%, where the row of pads
+nearest slice 3 holds three pads instead of four (below). Twelve of the 21 offsets analysed on the released
+grid missed 1.2%, all of them inside a four-row band.
+
+The grid for the worst offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the worst offset of either rail its nearest row of pads stands at 49.7 um, and its lowest pad point at
+43.7 um, while slice 3 draws its 31 mA (22 mW) around its middle at 27.3 um. That current, with the top's
+own cells south of the row, climbs about 16 to 22 um north to the row, and then spreads east and west. M8
+runs east to west and carries none of the climb: it is carried by the north-south straps of the rail, M9
+over the whole width and M7 over the slices, both at 0.40 ohm a square. Per micron of the unit's width, each
+rail had 0.28 um of M9 (2 um every 7.2 um) and 0.21 um of M7 over the slices (0.544 um every 2.6 um), 0.49 um
+in all. The worst offset, 1.336%, needs at least 11% more of it, and any growth of the partitions' power
+comes on top, so the grid was sized for about 30% more, which the model puts near 1.0%. Three designs that
+keep M8 and M9 for power alone and the top's signals on M7 and below were analysed at the north end of each
+band with dx = 0, the offsets that the prediction named, each with the top rebuilt to GDS on the same
+partitions (those of release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - North-south metal a rail, per um of width
+     - VSS at 0, 8.9 um
+     - VDD at 0, 30.5 um
+   * - Released: M9 2 um straps 1.6 um apart, M7 0.544 um pairs every 2.6 um over the partitions (release
+       1.0 rebuilt, with its own partitions)
+     - 0.49 um
+     - 1.273%
+     - 1.273%
+   * - A: M9 straps 2.6 um wide and 1.0 um apart, the widest that the 7.2 um pair pitch allows at the
+       deck's 1 um spacing for wide metal
+     - 0.57 um
+     - 1.177%
+     - 1.178%
+   * - C: M7 over the partitions in 0.288 um pairs every 1.04 um, which also gives each M6 pin a via
+       every 1.04 um instead of 2.6 um
+     - 0.56 um
+     - 1.082%
+     - 1.067%
+   * - A and C together
+     - 0.64 um
+     - 0.971%
+     - 0.964%
+
+A alone leaves 2% of margin at dx = 0, and on the released grid dx = 36 um read 0.04 to 0.06 point worse
+than dx = 0, which would take A to about 1.21 to 1.24% there (not analysed). C does more than its share of metal, because the denser vias join the
+slices' pins to it at two and a half times as many points. Both together leave about 0.2 point at every
+offset analysed, against the 0.07 point that release 1.0 had at its signed-off offset alone, so the grid is
+now A and C:
+
+- M9 straps 2.6 um wide, 1.0 um apart, a pair every 7.2 um, at the same centres, so that every bump stands
+  over a strap of its rail as before.
+- M7 over each partition in 0.288 um straps 0.2 um apart, a pair every 1.04 um. One VSS and one VDD strap
+  stand 0.1 um either side of the partition's centre line as before, and the 0.264 um between pairs keeps
+  an M7 track for the top's signals. The straps stop at least 0.85 um short of the partition's west and east
+  edges.
+- M8 and the core's M7 as in release 1.0. The partitions' own grids did not change: their drop (0.58% and
+  0.65%) is within their 0.8%, and the top's analysis takes their pins as they are.
+
+The top routed without violations on the new grid. Sign-off read its slack at +61.8 ps (setup) and +17.7 ps
+(hold) in run release-1.1, against +57.1 and +15.5 ps on the released grid with the same partitions (run
+ram-corners-1), so the denser M7 over the partitions cost the top's routing nothing that timing shows. The sweep on the new grid (bump-offsets-2) put the worst VSS drop at 0.991%, with the pattern 36 um east and
+8.9 um north, and the worst VDD drop at 1.001%, at 36 um east and 30.5 um north; every offset analysed met
+1.2%. North-south, the prediction held on both grids: each rail peaks at the north end of its four-row band,
+at slice 3. East-west it held only in part. At dx = 36 um the row of pads nearest slice 3 holds three pads
+instead of four, since the unit is 159 um wide, 3.7 bump pitches, and that added 0.02 to 0.04 point over
+dx = 0. Across the east-west offsets the drop at the end of the band moved by up to 0.13 point, against 0.34
+point across the north-south ones. ``make bump-offsets`` analyses the signed-off offset and these worst
+offsets again.
 
 Partition budgets
 -----------------
