@@ -118,6 +118,50 @@ read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK NET SLEW
+# B0 freezes the tree, and sign-off holds B0's 75 ps transition limit at SS on the tree's own pins too,
+# so the tree meets it in A0. A tree buffer whose worst load pin sees more than 65 ps at the slow corner
+# takes the next larger buffer, until none does or it is a BUFx24. The placement estimate read within
+# 2 ps of the extracted slew on these nets, and 10 ps are left for the routes' spread. The tree builder
+# had left a BUFx8 driving 18 leaf buffers down the writeback (83 ps) and a BUFx12f driving 22 at the
+# root of a gated slice tree (77 ps).
+set clock_slew_target 65.0
+set buffer_sizes {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+for {set round 0} {$round < [llength $buffer_sizes]} {incr round} {
+  set resized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $clock_slew_target} {
+      continue
+    }
+    set size [lsearch -exact $buffer_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $buffer_sizes] - 1} {
+      continue
+    }
+    set larger [lindex $buffer_sizes [expr {$size + 1}]]
+    utl::info FLW 931 [format "%s: %.1f ps at its loads, %s to %s" [$net getName] $worst \
+      [[$driver getMaster] getName] $larger]
+    replace_cell [get_cells [$driver getName]] $larger
+    incr resized
+  }
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # REPAIR
 # The platform bars every fractional-drive cell, and with them the hold buffers HB1xp67 to HB4xp67,
 # which give two to three times a BUFx2's delay for its area. They are freed for this repair.
