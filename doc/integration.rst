@@ -191,7 +191,7 @@ adds to the top's at its supply pins. The top's straps are set in ``flow/pdn_top
      - Supply pins
      - Share of the drop
    * - ``mru``
-     - ``VDD`` and ``VSS`` on M9, 2 um straps running north to south in pairs every 7.2 um
+     - ``VDD`` and ``VSS`` on M9, 2.6 um straps running north to south in pairs every 7.2 um
      - 1.2%
    * - ``mru_slice``
      - ``VDD`` and ``VSS`` on M6
@@ -200,8 +200,8 @@ adds to the top's at its supply pins. The top's straps are set in ``flow/pdn_top
      - ``VDD`` and ``VSS`` on M6
      - 0.8%
 
-Each RAM is counted at 2.0 mW. In the top's sign-off of the release run (``runs/release-1.0.rst``) the
-whole unit drew 117.0 mW at the typical corner over the sustained workload, which is an estimate because it
+Each RAM is counted at 2.0 mW. In the top's sign-off of the record runs of release 1.1 (``runs/record-1.1.rst``)
+the whole unit drew 117.1 mW at the typical corner over the sustained workload, which is an estimate because it
 rests on the RAMs' typical view.
 
 The drop analysis feeds the top's M9 straps at bump positions alone, so the chip's bump map must be at least as
@@ -216,14 +216,17 @@ dense over the unit as this pattern:
 ``scripts/bumps.py`` writes the coordinates for the top's outline into ``signoff/bumps.toml``, which both
 revisions' top configurations include, with the first VDD row 19.2 um and the first VSS row 40.8 um above the
 die's origin. The analysis holds each point at the supply voltage, so the drop in the bumps and the package
-is the chip's. In the release run the top read 0.99% on VDD and 1.13% on VSS against its 1.2%
-(``runs/release-1.0.rst``).
+is the chip's. In the record runs of release 1.1 the top read 0.75% on VDD and 0.86% on VSS against its
+1.2% at this offset (``runs/record-1.1.rst``).
 
-The unit must sit on the chip's bump pattern at that offset. A study of other offsets
-(``runs/bump-offsets.rst``, bump-offsets-1) found two that miss 1.2%: 1.267% on VSS with the pattern 8.4 um
-further north, and 1.249% on VDD with it 30 um further north. At both, one rail has only four rows of pads
-over the unit's 226.56 um height instead of five. Four other offsets, each with five rows of both rails, met
-1.2%; the remaining offsets were not analysed.
+The unit may sit at any offset of the chip's bump pattern: the top's drop meets 1.2% on both rails at every
+offset that the study of bump-offsets-2 analysed (``runs/bump-offsets-2.rst``), north-south over the pattern's
+whole 43.2 um period and east-west over its 43.2 um period in steps of the 7.2 um strap pair, which keep
+each bump on a strap of its rail. The worst offsets are those where a rail has four rows of pads over the
+unit instead of five and the row nearest slice 3 has three pads instead of four: VSS read 0.991% with the
+pattern 36 um east and 8.9 um north, and VDD 1.001% at 36 um east and 30.5 um north. ``make bump-offsets``
+analyses these and the signed-off offset again on each release. The east-west offset must still keep each
+bump over an M9 strap of its rail, that is a multiple of 7.2 um from the offset of ``signoff/bumps.toml``.
 
 RAM models
 ----------

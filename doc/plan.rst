@@ -456,7 +456,7 @@ in all. The worst offset, 1.336%, needs at least 11% more of it, and any growth 
 comes on top, so the grid was sized for about 30% more, which the model puts near 1.0%. Three designs that
 keep M8 and M9 for power alone and the top's signals on M7 and below were analysed at the north end of each
 band with dx = 0, the offsets that the prediction named, each with the top rebuilt to GDS on the same
-partitions (those of release 1.1):
+partitions (those of the working build at commit ``a90ed24``):
 
 .. list-table::
    :header-rows: 1
@@ -500,9 +500,9 @@ now A and C:
 - M8 and the core's M7 as in release 1.0. The partitions' own grids did not change: their drop (0.58% and
   0.65%) is within their 0.8%, and the top's analysis takes their pins as they are.
 
-The top routed without violations on the new grid. Sign-off read its slack at +61.8 ps (setup) and +17.7 ps
-(hold) in run release-1.1, against +57.1 and +15.5 ps on the released grid with the same partitions (run
-ram-corners-1), so the denser M7 over the partitions cost the top's routing nothing that timing shows. The sweep on the new grid (bump-offsets-2) put the worst VSS drop at 0.991%, with the pattern 36 um east and
+The top routed without violations on the new grid. Sign-off read its slack at +57.9 ps (setup) and +15.5 ps
+(hold) in run record-1.1, against +57.1 and +15.5 ps on the released grid with the partitions of run
+ram-corners-1, so the denser M7 over the partitions cost the top's routing nothing that timing shows. The sweep on the new grid (bump-offsets-2) put the worst VSS drop at 0.991%, with the pattern 36 um east and
 8.9 um north, and the worst VDD drop at 1.001%, at 36 um east and 30.5 um north; every offset analysed met
 1.2%. North-south, the prediction held on both grids: each rail peaks at the north end of its four-row band,
 at slice 3. East-west it held only in part. At dx = 36 um the row of pads nearest slice 3 holds three pads
@@ -579,6 +579,14 @@ The top builds one ``core_clk`` tree from a west-edge pin at mid-height, reachin
 west edge and the writeback's through the middle channel. ``fabric_clk`` stays in the west strip and on the
 slices' north edges. Clock gates (``ICGx1`` behind ``mru_clock_gate``) sit on every wide stage register,
 enabled by the stage's valid, with SE on ``scan_en``.
+
+B0 freezes the clock trees, and sign-off holds B0's 75 ps transition limit at SS on the trees' own pins as
+well as on data nets, so each partition's A0 tree is built to meet it. After the tree builder, every tree
+buffer whose worst load pin reads over 65 ps at the slow corner (placement estimate, which read within 2 ps
+of the extracted slew on these nets) takes the next larger buffer, up to BUFx24. In release 1.1 that turned
+one BUFx8 of the writeback's tree into a BUFx12f, and four BUFx12f roots of the slice's gated trees into
+BUFx16f, one of them on to BUFx24. Without it both B0 partitions failed sign-off's electrical check (81 ps
+and 75.3 ps at SS); with it both passed (run record-1.1).
 
 Every flop is scanned. Chains are stitched by location after global placement, within clock-gate groups and by
 clock domain, at about 600 flops a chain.

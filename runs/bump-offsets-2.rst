@@ -272,7 +272,8 @@ top rebuilt to GDS (three threads) on the partitions of the present build, in a 
 The Plan (section The grid for the worst offset) derives the choice. A alone was not analysed at DX = 36 um; on
 the released grid that offset read 0.04 to 0.06 point worse than DX = 0, which would take A to about 1.21
 to 1.24%. The top routed without violations
-with A and C, and signed off with +61.8 ps of setup and +17.7 ps of hold slack (run release-1.1).
+with A and C, and signed off with +57.9 ps of setup and +15.5 ps of hold slack (run record-1.1, on the
+partitions of commit ``d1bd06c``).
 
 .. image:: bump-offsets-2-grid.png
    :width: 240

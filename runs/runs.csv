@@ -97,3 +97,9 @@ release-1.0,mru,signoff,0.0,0.0,14.4,,0,710.2,7242,81.3
 release-1.0,mru_slice_b0,signoff,0.0,0.0,5.6,,0,2705.1,18466,55.8
 release-1.0,mru_writeback_b0,signoff,0.0,0.0,6.8,,0,2057.4,15637,55.3
 release-1.0,mru_b0,signoff,0.0,0.0,9.4,,0,710.8,7252,81.3
+record-1.1,mru_slice,signoff,0.0,0.0,8.3,,0,2707.7,18095,55.8
+record-1.1,mru_writeback,signoff,0.0,0.0,5.2,,0,2014.8,15100,54.5
+record-1.1,mru,signoff,0.0,0.0,15.5,,0,706.1,7115,81.3
+record-1.1,mru_slice_b0,signoff,0.0,0.0,6.3,,0,2709.7,18129,55.8
+record-1.1,mru_writeback_b0,signoff,0.0,0.0,5.2,,0,2026.2,15286,54.7
+record-1.1,mru_b0,signoff,0.0,0.0,10.5,,0,706.3,7119,81.3
