@@ -200,7 +200,7 @@ adds to the top's at its supply pins. The top's straps are set in ``flow/pdn_top
      - ``VDD`` and ``VSS`` on M6
      - 0.8%
 
-Each RAM is counted at 2.0 mW. In the top's sign-off of the record runs of release 1.1 (``runs/record-1.1.rst``)
+Each RAM is counted at 2.0 mW. In the top's sign-off of the release run of release 1.1 (``runs/release-1.1.rst``)
 the whole unit drew 117.1 mW at the typical corner over the sustained workload, which is an estimate because it
 rests on the RAMs' typical view.
 
@@ -216,17 +216,18 @@ dense over the unit as this pattern:
 ``scripts/bumps.py`` writes the coordinates for the top's outline into ``signoff/bumps.toml``, which both
 revisions' top configurations include, with the first VDD row 19.2 um and the first VSS row 40.8 um above the
 die's origin. The analysis holds each point at the supply voltage, so the drop in the bumps and the package
-is the chip's. In the record runs of release 1.1 the top read 0.75% on VDD and 0.86% on VSS against its
-1.2% at this offset (``runs/record-1.1.rst``).
+is the chip's. In the release run of release 1.1 the top read 0.75% on VDD and 0.86% on VSS against its
+1.2% at this offset (``runs/release-1.1.rst``).
 
 The unit may sit at any offset of the chip's bump pattern: the top's drop meets 1.2% on both rails at every
 offset that the study of bump-offsets-2 analysed (``runs/bump-offsets-2.rst``), north-south over the pattern's
-whole 43.2 um period and east-west over its 43.2 um period in steps of the 7.2 um strap pair, which keep
-each bump on a strap of its rail. The worst offsets are those where a rail has four rows of pads over the
-unit instead of five and the row nearest slice 3 has three pads instead of four: VSS read 0.991% with the
-pattern 36 um east and 8.9 um north, and VDD 1.001% at 36 um east and 30.5 um north. ``make bump-offsets``
-analyses these and the signed-off offset again on each release. The east-west offset must still keep each
-bump over an M9 strap of its rail, that is a multiple of 7.2 um from the offset of ``signoff/bumps.toml``.
+whole 43.2 um period and east-west over its 43.2 um period in steps of the 7.2 um strap pair, which keep each
+bump on a strap of its rail. The worst offsets are those where a rail has four rows of pads over the unit
+instead of five and the row nearest slice 3 has three pads instead of four: VSS read 0.991% with the pattern
+36 um east and 8.9 um north, and VDD 1.001% at 36 um east and 30.5 um north (0.991% and 1.002% in the release
+run of release 1.1). ``make bump-offsets`` analyses these and the signed-off offset again on each release. The
+east-west offset must still keep each bump over an M9 strap of its rail, that is a multiple of 7.2 um from the
+offset of ``signoff/bumps.toml``.
 
 RAM models
 ----------

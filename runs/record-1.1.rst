@@ -44,10 +44,10 @@ the RAM clock hanging, the driver of every clock net whose worst load pin reads 
 section Clock, scan and power). It turned the writeback's ``clknet_leaf_6`` buffer from BUFx8 to BUFx12f
 and four roots of the slice's gated trees from BUFx12f to BUFx16f, one of them on to BUFx24.
 
-.. image:: record-1.1-top.png
+.. image:: release-1.1-top.png
    :width: 160
 
-The routed top of this build (``make picture-final-mru``, M5 to M7): four slices stacked on the west, the
+The routed top of this build, the same layout as release 1.1 (``make picture-final-mru``, M5 to M7): four slices stacked on the west, the
 writeback strip on the east, the top's M7 straps over the partitions in pairs every 1.04 um.
 
 Sign-off

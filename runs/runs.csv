@@ -103,3 +103,9 @@ record-1.1,mru,signoff,0.0,0.0,15.5,,0,706.1,7115,81.3
 record-1.1,mru_slice_b0,signoff,0.0,0.0,6.3,,0,2709.7,18129,55.8
 record-1.1,mru_writeback_b0,signoff,0.0,0.0,5.2,,0,2026.2,15286,54.7
 record-1.1,mru_b0,signoff,0.0,0.0,10.5,,0,706.3,7119,81.3
+release-1.1,mru_slice,signoff,0.0,0.0,8.3,,0,2707.7,18095,55.8
+release-1.1,mru_writeback,signoff,0.0,0.0,5.2,,0,2014.8,15100,54.5
+release-1.1,mru,signoff,0.0,0.0,15.5,,0,706.1,7115,81.3
+release-1.1,mru_slice_b0,signoff,0.0,0.0,6.3,,0,2709.7,18129,55.8
+release-1.1,mru_writeback_b0,signoff,0.0,0.0,5.2,,0,2026.2,15286,54.7
+release-1.1,mru_b0,signoff,0.0,0.0,10.5,,0,706.3,7119,81.3
