@@ -20,15 +20,15 @@ FAST_LIBS := $(call corner_libs,FF)
 # SYNTHESIS
 # $(1) level
 define synthesis_rule
-$(BUILD)/$(1)/synth/$(1).v: $(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl
+$(BUILD)/$(1)/synth/$(call design,$(1)).v: $(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl
 	mkdir -p $$(@D)
 	cd $$(@D) && FLOW_HOME=$(FLOW_HOME) $(GATESYN) --run-record run.json $(ROOT)/tools/synth.tcl \
-	  $(1) $(abspath $(RTL_DIR)) $$(abspath $$(SDC_$(1))) $$(abspath $$(@D)) $(THREADS) \
+	  $(call design,$(1)) $(abspath $(RTL_DIR)) $$(abspath $$(SDC_$(1))) $$(abspath $$(@D)) $(THREADS) \
 	  > synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 	@grep -E "FLOW-040" $$(@D)/synth.log
 	@if grep "Warning: \[SDC-" $$(@D)/synth.log; then rm $$@; exit 1; fi
 endef
-$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call synthesis_rule,$(level))))
 
 # LAYOUT
 # The flow's own Makefile drives the router, one stage a step; LAYOUT runs a script of ours on its
