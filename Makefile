@@ -2,7 +2,14 @@
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 LEVELS := mru_slice mru_writeback mru
+# The 1.2 GHz grade: the same designs, laid out in levels of their own.
+GRADE := 1200
+GRADE_LEVELS := $(addsuffix _$(GRADE),$(LEVELS))
+ALL_LEVELS := $(LEVELS) $(GRADE_LEVELS)
 THREADS ?= 4
+# $(1) level: its design, and the suffix of its grade
+design = $(patsubst %_$(GRADE),%,$(1))
+grade_suffix = $(if $(filter $(GRADE_LEVELS),$(1)),_$(GRADE))
 
 RTL_DIR ?= rtl
 RTL_FILES := $(wildcard $(RTL_DIR)/*.sv)
@@ -12,6 +19,8 @@ SDC_mru ?= constraints/mru.sdc
 CLOCKS_mru_slice := core_clk fabric_clk
 CLOCKS_mru_writeback := core_clk
 CLOCKS_mru := core_clk fabric_clk
+$(foreach level,$(LEVELS),$(eval SDC_$(level)_$(GRADE) ?= constraints/$(GRADE)/$(level).sdc) \
+  $(eval CLOCKS_$(level)_$(GRADE) := $(CLOCKS_$(level))))
 
 # The platform's list, flops and clock gates held to RVT, and DFFHQx4, which has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
@@ -46,25 +55,25 @@ orfs = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)
   SDC_FILE=$(abspath $(SDC_$(1))) BLOCK_SDC=$(abspath $(SDC_$(1))) \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
-.PHONY: FORCE all synth place picture picture-final ci-flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) report-$(level)) \
-  $(foreach level,mru_slice mru_writeback,cts-$(level) groute-$(level) route-$(level) gds-$(level) views-$(level) report-final-$(level)) \
-  cts-mru groute-mru route-mru gds-mru report-final-mru picture-final-mru
+.PHONY: FORCE all synth place picture picture-final ci-flow $(foreach level,$(ALL_LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) report-$(level)) \
+  $(foreach level,$(ALL_PARTITIONS),cts-$(level) groute-$(level) route-$(level) gds-$(level) views-$(level) report-final-$(level)) \
+  $(foreach top,mru mru_$(GRADE),cts-$(top) groute-$(top) route-$(top) gds-$(top) report-final-$(top) picture-final-$(top))
 all: place $(foreach level,mru_slice mru_writeback,views-$(level))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
 # SYNTHESIS
-$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
+$(foreach level,$(ALL_LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(call design,$(level)).v))
 
 # LAYOUT THROUGH PLACEMENT
 # The synthesized netlist and the flow SDC stand in for the flow's own synthesis step. Each saved
 # database also gets a DEF and a netlist, because the open tools cannot read the database.
 # $(1) level
 define netlist_rule
-$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1)) $(RAM_VIEW_SS) $(RAM_VIEW_FF)
+$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(call design,$(1)).v $(SDC_$(1)) $(RAM_VIEW_SS) $(RAM_VIEW_FF)
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/synth/$(1).v $$@
+	cp $(BUILD)/$(1)/synth/$(call design,$(1)).v $$@
 	cp $(SDC_$(1)) $$(@D)/1_2_yosys.sdc
 	rm -f $$(@D)/1_synth.odb
 endef
@@ -94,9 +103,9 @@ $(call results,$(1))/$(2).odb: $(call stage_input,$(1),$(2)) FORCE
 	  ODB_FILE=$$@ DEF_FILE=$$(@:.odb=.def) VERILOG_FILE=$$(@:.odb=.v) $(LAYOUT) scripts/write_views.tcl; fi
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_3_place_gp 3_place,$(eval $(call stage_rule,$(level),$(stage)))))
-$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(call results,$(level))/2_floorplan.odb))
+$(foreach level,$(ALL_LEVELS),$(eval $(call netlist_rule,$(level))))
+$(foreach level,$(ALL_LEVELS),$(foreach stage,2_floorplan 3_3_place_gp 3_place,$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(ALL_LEVELS),$(eval floorplan-$(level): $(call results,$(level))/2_floorplan.odb))
 
 # PARTITION VIEWS
 # LEF and Liberty views of the placed partitions, for a first placement of the top. The top itself
@@ -104,19 +113,23 @@ $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(call results,$(level))/2_
 # partitions' own rules write. No top rule depends on them, because each partition stage rule runs
 # that partition's flow.
 PARTITIONS := mru_slice mru_writeback
-$(foreach level,$(PARTITIONS),$(eval $(BUILD)/$(level)/place/$(level).lef: $(call results,$(level))/3_place.odb ; \
+GRADE_PARTITIONS := $(addsuffix _$(GRADE),$(PARTITIONS))
+ALL_PARTITIONS := $(PARTITIONS) $(GRADE_PARTITIONS)
+$(foreach level,$(ALL_PARTITIONS),$(eval $(BUILD)/$(level)/place/$(level).lef: $(call results,$(level))/3_place.odb ; \
   LEVEL=$(level) LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$$< SDC_FILE=$(abspath $(SDC_$(level))) \
   LEF_FILE=$$@ LIB_FILE=$$(@:.lef=.lib) $(LAYOUT) scripts/write_abstract.tcl))
 PARTITION_FINAL := $(foreach level,$(PARTITIONS),$(call final,$(level))/$(level))
+# $(1) level: the routed views of the partitions of its grade
+partition_final = $(foreach level,$(addsuffix $(call grade_suffix,$(1)),$(PARTITIONS)),$(call final,$(level))/$(level))
 
-$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/$(level).def))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/$(level).def: $(call results,$(level))/3_place.odb ; \
+$(foreach level,$(ALL_LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/$(level).def))
+$(foreach level,$(ALL_LEVELS),$(eval $(BUILD)/$(level)/place/$(level).def: $(call results,$(level))/3_place.odb ; \
   cp $(call results,$(level))/3_place.def $$@))
 
 # CLOCK TREE, ROUTING AND FINISHING
 # The partitions go on from their placement, one stage a step, and FROM works as above. The final
 # stage leaves the DEF, the netlist, the parasitics and the GDS in final/.
-$(foreach level,$(PARTITIONS),$(foreach stage,4_cts 5_1_grt 5_route,$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(ALL_PARTITIONS),$(foreach stage,4_cts 5_1_grt 5_route,$(eval $(call stage_rule,$(level),$(stage)))))
 
 # $(1) level
 define final_rule
@@ -128,34 +141,39 @@ $(call final,$(1))/$(1).def: $(call results,$(1))/5_route.odb
 	cp $(call results,$(1))/6_final.spef $$(@D)/$(1).spef
 	cp $(call results,$(1))/6_final.def $$@
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call final_rule,$(level))))
+$(foreach level,$(ALL_PARTITIONS),$(eval $(call final_rule,$(level))))
 
-$(foreach level,$(PARTITIONS),$(eval cts-$(level): $(call results,$(level))/4_cts.odb))
-$(foreach level,$(PARTITIONS),$(eval groute-$(level): $(call results,$(level))/5_1_grt.odb))
-$(foreach level,$(PARTITIONS),$(eval route-$(level): $(call results,$(level))/5_route.odb))
-$(foreach level,$(PARTITIONS),$(eval gds-$(level): $(call final,$(level))/$(level).def))
+$(foreach level,$(ALL_PARTITIONS),$(eval cts-$(level): $(call results,$(level))/4_cts.odb))
+$(foreach level,$(ALL_PARTITIONS),$(eval groute-$(level): $(call results,$(level))/5_1_grt.odb))
+$(foreach level,$(ALL_PARTITIONS),$(eval route-$(level): $(call results,$(level))/5_route.odb))
+$(foreach level,$(ALL_PARTITIONS),$(eval gds-$(level): $(call final,$(level))/$(level).def))
 
 # TOP FROM THE CLOCK TREE
 # FROM=4_1_cts builds the tree again. 4_cts.odb is only the flow's copy of it, so FROM=4_cts starts
 # at global routing.
-$(foreach stage,4_cts 5_1_grt 5_route,$(eval $(call stage_rule,mru,$(stage))))
-$(eval $(call final_rule,mru))
-cts-mru: $(call results,mru)/4_cts.odb
-groute-mru: $(call results,mru)/5_1_grt.odb
-route-mru: $(call results,mru)/5_route.odb
-gds-mru: $(call final,mru)/mru.def $(call final,mru)/mru.gds
+TOPS := mru mru_$(GRADE)
+$(foreach top,$(TOPS),$(foreach stage,4_cts 5_1_grt 5_route,$(eval $(call stage_rule,$(top),$(stage)))))
+$(foreach top,$(TOPS),$(eval $(call final_rule,$(top))))
+$(foreach top,$(TOPS),$(eval cts-$(top): $(call results,$(top))/4_cts.odb))
+$(foreach top,$(TOPS),$(eval groute-$(top): $(call results,$(top))/5_1_grt.odb))
+$(foreach top,$(TOPS),$(eval route-$(top): $(call results,$(top))/5_route.odb))
+$(foreach top,$(TOPS),$(eval gds-$(top): $(call final,$(top))/$(top).def $(call final,$(top))/$(top).gds))
 
 # A partition rerun with the same pins and outline leaves the top's layout as it is, and its GDS is
 # merged again.
-$(call final,mru)/mru.gds: $(call final,mru)/mru.def $(addsuffix .gds,$(PARTITION_FINAL))
-	$(call orfs,mru) do-gds
-	cp $(call results,mru)/6_final.gds $@
+# $(1) top
+define top_gds_rule
+$(call final,$(1))/$(1).gds: $(call final,$(1))/$(1).def $(addsuffix .gds,$(call partition_final,$(1)))
+	$(call orfs,$(1)) do-gds
+	cp $(call results,$(1))/6_final.gds $$@
+endef
+$(foreach top,$(TOPS),$(eval $(call top_gds_rule,$(top))))
 
 # VIEWS FOR THE TOP
 # An abstract LEF, and a Liberty model for each of the sign-off's corners, each written in a session of
 # its own: with several corners loaded, every model gets the slow clock-to-output. The flow SDC has no
 # driving cell, which the model would count into every arc.
-$(foreach level,$(PARTITIONS),$(eval $(call final,$(level))/$(level).lef: $(call final,$(level))/$(level).def ; \
+$(foreach level,$(ALL_PARTITIONS),$(eval $(call final,$(level))/$(level).lef: $(call final,$(level))/$(level).def ; \
   ODB_FILE=$(call results,$(level))/6_final.odb LEF_FILE=$$@ $(LAYOUT) scripts/write_lef.tcl))
 
 # $(1) level, $(2) corner, $(3) its libraries
@@ -164,15 +182,15 @@ $(call final,$(1))/$(1)_$(2).lib: $(call final,$(1))/$(1).def
 	LEVEL=$(1) LIB_FILES="$(3)" ODB_FILE=$(call results,$(1))/6_final.odb SPEF_FILE=$(call final,$(1))/$(1).spef \
 	  SDC_FILE=$(abspath $(SDC_$(1))) LIB_FILE=$$@ $(LAYOUT) scripts/write_timing_view.tcl
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call timing_view_rule,$(level),slow,$(SLOW_LIBS))))
-$(foreach level,$(PARTITIONS),$(eval $(call timing_view_rule,$(level),typical,$(TYPICAL_LIBS))))
-$(foreach level,$(PARTITIONS),$(eval $(call timing_view_rule,$(level),fast,$(FAST_LIBS))))
-$(foreach level,$(PARTITIONS),$(eval views-$(level): $(call final,$(level))/$(level).lef \
+$(foreach level,$(ALL_PARTITIONS),$(eval $(call timing_view_rule,$(level),slow,$(SLOW_LIBS))))
+$(foreach level,$(ALL_PARTITIONS),$(eval $(call timing_view_rule,$(level),typical,$(TYPICAL_LIBS))))
+$(foreach level,$(ALL_PARTITIONS),$(eval $(call timing_view_rule,$(level),fast,$(FAST_LIBS))))
+$(foreach level,$(ALL_PARTITIONS),$(eval views-$(level): $(call final,$(level))/$(level).lef \
   $(foreach corner,slow typical fast,$(call final,$(level))/$(level)_$(corner).lib)))
 
 # TIMING AND CELLS AFTER ROUTING
 # At both corners, each in a session of its own, from the extracted parasitics.
-$(foreach level,$(PARTITIONS),$(eval report-final-$(level): $(call final,$(level))/$(level).def ; \
+$(foreach level,$(ALL_PARTITIONS),$(eval report-final-$(level): $(call final,$(level))/$(level).def ; \
   $(foreach corner,slow fast,LIB_FILES="$(if $(filter slow,$(corner)),$(SLOW_LIBS),$(FAST_LIBS))" CORNER=$(corner) \
     ODB_FILE=$(call results,$(level))/6_final.odb SPEF_FILE=$(call final,$(level))/$(level).spef \
     SDC_FILE=$(abspath $(SDC_$(level))) REPORT_FILE=$(call final,$(level))/timing_$(corner).rpt \
@@ -181,38 +199,45 @@ $(foreach level,$(PARTITIONS),$(eval report-final-$(level): $(call final,$(level
 # CHECKS
 # Floorplan and scan targets on the placed DEF, then the constraints, macros and supplies on the
 # placed database.
-PARTITION_LEFS := $(addsuffix .lef,$(PARTITION_FINAL))
-$(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/place/$(level).def ; \
-  LEVEL=$(level) DEF_FILE=$$< CONFIG_FILE=flow/$(level)/config.mk EXTRA_LEFS="$(PARTITION_LEFS)" \
+# $(1) level. The released levels read the partitions' LEFs as before, and the grade's partitions
+# none, since theirs do not exist at placement.
+partition_lefs = $(if $(filter $(GRADE_PARTITIONS),$(1)),,$(addsuffix .lef,$(call partition_final,$(1))))
+PARTITION_LEFS := $(call partition_lefs,mru)
+$(foreach level,$(ALL_LEVELS),$(eval check-$(level): $(BUILD)/$(level)/place/$(level).def ; \
+  LEVEL=$(level) DEF_FILE=$$< CONFIG_FILE=flow/$(call design,$(level))/config.mk EXTRA_LEFS="$(call partition_lefs,$(level))" \
   $(OPENROAD) scripts/check_layout.tcl))
 
 # TIMING AND CELLS AFTER PLACEMENT
 # At the slow corner with the flow SDC, read afresh so that the scan ports find their chains' clocks.
-$(foreach level,$(LEVELS),$(eval report-$(level): $(BUILD)/$(level)/place/$(level).def ; \
-  LIB_FILES="$(SLOW_LIBS) $(if $(filter mru,$(level)),$(addsuffix _slow.lib,$(PARTITION_FINAL)))" \
+$(foreach level,$(ALL_LEVELS),$(eval report-$(level): $(BUILD)/$(level)/place/$(level).def ; \
+  LIB_FILES="$(SLOW_LIBS) $(if $(filter $(TOPS),$(level)),$(addsuffix _slow.lib,$(call partition_final,$(level))))" \
   ODB_FILE=$(call results,$(level))/3_place.odb SDC_FILE=$(abspath $(SDC_$(level))) \
   REPORT_FILE=$(BUILD)/$(level)/place/timing.rpt $(LAYOUT) scripts/report_placed.tcl | tail -1))
 
 # The top at both corners, with the partitions' timing view of each corner.
-report-final-mru: $(call final,mru)/mru.def
+# $(1) top
+define top_report_rule
+report-final-$(1): $(call final,$(1))/$(1).def
 	$(foreach corner,slow fast,LIB_FILES="$(if $(filter slow,$(corner)),$(SLOW_LIBS),$(FAST_LIBS)) \
-	  $(addsuffix _$(corner).lib,$(PARTITION_FINAL))" CORNER=$(corner) \
-	  ODB_FILE=$(call results,mru)/6_final.odb SPEF_FILE=$(call final,mru)/mru.spef \
-	  SDC_FILE=$(abspath $(SDC_mru)) REPORT_FILE=$(call final,mru)/timing_$(corner).rpt \
+	  $(addsuffix _$(corner).lib,$(call partition_final,$(1)))" CORNER=$(corner) \
+	  ODB_FILE=$(call results,$(1))/6_final.odb SPEF_FILE=$(call final,$(1))/$(1).spef \
+	  SDC_FILE=$(abspath $(SDC_$(1))) REPORT_FILE=$(call final,$(1))/timing_$(corner).rpt \
 	  $(LAYOUT) scripts/report_routed.tcl | tail -1 ;)
+endef
+$(foreach top,$(TOPS),$(eval $(call top_report_rule,$(top))))
 
 # PICTURES
 picture: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).png)
 picture-final: $(foreach level,$(PARTITIONS),$(call final,$(level))/$(level).png)
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/$(level).png: $(BUILD)/$(level)/place/$(level).def ; \
-  QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ EXTRA_LEFS="$(PARTITION_LEFS)" \
+$(foreach level,$(ALL_LEVELS),$(eval $(BUILD)/$(level)/place/$(level).png: $(BUILD)/$(level)/place/$(level).def ; \
+  QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ EXTRA_LEFS="$(call partition_lefs,$(level))" \
   $(OPENROAD) -gui scripts/picture.tcl))
-$(foreach level,$(PARTITIONS),$(eval $(call final,$(level))/$(level).png: $(call final,$(level))/$(level).def ; \
+$(foreach level,$(ALL_PARTITIONS),$(eval $(call final,$(level))/$(level).png: $(call final,$(level))/$(level).def ; \
   QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ $(OPENROAD) -gui scripts/picture.tcl))
-picture-final-mru: $(call final,mru)/mru.png
-$(call final,mru)/mru.png: $(call final,mru)/mru.def
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ EXTRA_LEFS="$(PARTITION_LEFS)" LAYERS="M5 M6 M7" \
-	  $(OPENROAD) -gui scripts/picture.tcl
+$(foreach top,$(TOPS),$(eval picture-final-$(top): $(call final,$(top))/$(top).png))
+$(foreach top,$(TOPS),$(eval $(call final,$(top))/$(top).png: $(call final,$(top))/$(top).def ; \
+  QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ EXTRA_LEFS="$(call partition_lefs,$(top))" LAYERS="M5 M6 M7" \
+  $(OPENROAD) -gui scripts/picture.tcl))
 
 # CI
 # Synthesis and the slice through placement, its checks, then the netlist against the RTL. Placement

@@ -23,6 +23,10 @@ set targets {
     east {^((color_out_|pointer_out_|mask_out_)(?!credit)|scan_out\[(28|29|30|31|32)\]$)}
   }
 }
+# The 1.2 GHz grade keeps each level's targets, and its utilization is reported without one.
+foreach level [dict keys $targets] {
+  dict set targets ${level}_1200 [dict remove [dict get $targets $level] utilization]
+}
 set level $::env(LEVEL)
 set target [dict get $targets $level]
 set failures 0
