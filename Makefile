@@ -19,7 +19,7 @@ SDC_mru ?= constraints/mru.sdc
 CLOCKS_mru_slice := core_clk fabric_clk
 CLOCKS_mru_writeback := core_clk
 CLOCKS_mru := core_clk fabric_clk
-$(foreach level,$(LEVELS),$(eval SDC_$(level)_$(GRADE) ?= constraints/$(GRADE)/$(level).sdc) \
+$(foreach level,$(LEVELS),$(eval SDC_$(level)_$(GRADE) ?= constraints/$(level)_$(GRADE).sdc) \
   $(eval CLOCKS_$(level)_$(GRADE) := $(CLOCKS_$(level))))
 
 # The platform's list, flops and clock gates held to RVT, and DFFHQx4, which has no scan twin.

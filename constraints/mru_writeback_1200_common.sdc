@@ -10,4 +10,4 @@ set_timing_derate -late 1.05
 set_max_transition 75 [current_design]
 set_load 5 [all_outputs]
 
-source [file join [file dirname [info script]] .. scan_chains.sdc]
+source [file join [file dirname [info script]] scan_chains.sdc]

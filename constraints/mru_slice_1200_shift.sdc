@@ -2,8 +2,8 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 
-source [file join [file dirname [info script]] mru_slice_common.sdc]
-source [file join [file dirname [info script]] .. mru_slice_drive.sdc]
+source [file join [file dirname [info script]] mru_slice_1200_common.sdc]
+source [file join [file dirname [info script]] mru_slice_drive.sdc]
 
 # MODE
 # Scan shift holds the scan enable high.

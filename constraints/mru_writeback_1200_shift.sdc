@@ -1,8 +1,8 @@
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-source [file join [file dirname [info script]] mru_writeback_common.sdc]
-source [file join [file dirname [info script]] .. mru_writeback_drive.sdc]
+source [file join [file dirname [info script]] mru_writeback_1200_common.sdc]
+source [file join [file dirname [info script]] mru_writeback_drive.sdc]
 
 # MODE
 # Scan shift holds the scan enable high.

@@ -4,8 +4,8 @@ create_clock -name core_clk -period 833 [get_ports core_clk]
 # The flow times a copy of this file in its results folder, so the other
 # files are found beside the original that SDC_FILE names.
 set constraints [file dirname [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : [info script]}]]
-source [file join $constraints mru_writeback_common.sdc]
-source [file join $constraints mru_writeback_ports.sdc]
+source [file join $constraints mru_writeback_1200_common.sdc]
+source [file join $constraints mru_writeback_1200_ports.sdc]
 
 # SCAN ENABLE
 # The flow leaves scan_en free, so that shift paths get hold repair. It

@@ -2,7 +2,7 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 
-source [file join [file dirname [info script]] mru_common.sdc]
+source [file join [file dirname [info script]] mru_1200_common.sdc]
 
 # MODE
 # Scan shift holds the scan enable high.

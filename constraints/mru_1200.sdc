@@ -5,8 +5,8 @@ create_clock -name fabric_clk -period 733 [get_ports fabric_clk]
 # The flow times a copy of this file in its results folder, so the other
 # files are found beside the original that SDC_FILE names.
 set constraints [file dirname [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : [info script]}]]
-source [file join $constraints mru_common.sdc]
-source [file join $constraints mru_ports.sdc]
+source [file join $constraints mru_1200_common.sdc]
+source [file join $constraints mru_1200_ports.sdc]
 
 # SCAN ENABLE
 # The flow leaves scan_en free, so that shift paths get hold repair. It

@@ -30,4 +30,4 @@ set_max_delay 733 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-source [file join [file dirname [info script]] .. scan_chains.sdc]
+source [file join [file dirname [info script]] scan_chains.sdc]
