@@ -20,7 +20,7 @@ FAST_LIBS := $(call corner_libs,FF)
 # SYNTHESIS
 # $(1) level
 define synthesis_rule
-$(BUILD)/$(1)/synth/$(call design,$(1)).v: $(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl
+$(BUILD)/$(1)/synth/$(call design,$(1)).v: $(RTL_FILES) $$(SDC_$(1)) $$(SDC_DEPS_$(1)) tools/synth.tcl
 	mkdir -p $$(@D)
 	cd $$(@D) && FLOW_HOME=$(FLOW_HOME) $(GATESYN) --run-record run.json $(ROOT)/tools/synth.tcl \
 	  $(call design,$(1)) $(abspath $(RTL_DIR)) $$(abspath $$(SDC_$(1))) $$(abspath $$(@D)) $(THREADS) \
