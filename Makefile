@@ -19,7 +19,9 @@ SDC_mru ?= constraints/mru.sdc
 CLOCKS_mru_slice := core_clk fabric_clk
 CLOCKS_mru_writeback := core_clk
 CLOCKS_mru := core_clk fabric_clk
+# A grade level's flow SDC sources its own common and port files, which count as its inputs too.
 $(foreach level,$(LEVELS),$(eval SDC_$(level)_$(GRADE) ?= constraints/$(level)_$(GRADE).sdc) \
+  $(eval SDC_DEPS_$(level)_$(GRADE) := $(wildcard constraints/$(level)_$(GRADE)_*.sdc)) \
   $(eval CLOCKS_$(level)_$(GRADE) := $(CLOCKS_$(level))))
 
 # The platform's list, flops and clock gates held to RVT, and DFFHQx4, which has no scan twin.
@@ -71,7 +73,8 @@ $(foreach level,$(ALL_LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(c
 # database also gets a DEF and a netlist, because the open tools cannot read the database.
 # $(1) level
 define netlist_rule
-$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(call design,$(1)).v $(SDC_$(1)) $(RAM_VIEW_SS) $(RAM_VIEW_FF)
+$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(call design,$(1)).v $(SDC_$(1)) $(SDC_DEPS_$(1)) $(RAM_VIEW_SS) \
+    $(RAM_VIEW_FF)
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/synth/$(call design,$(1)).v $$@
 	cp $(SDC_$(1)) $$(@D)/1_2_yosys.sdc

@@ -1,9 +1,11 @@
-CHECKS := $(BUILD)/checks
+# CHECK_GRADE=_1200 runs every check on the 1.2 GHz grade's levels, into a folder of its own.
+CHECK_GRADE ?=
+CHECKS := $(BUILD)/checks$(CHECK_GRADE)
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_LEVELS := mru_slice mru_writeback mru
 CHECK_WORK ?= place
 CHECK_STAGE ?= 3_place
-check_results = $(BUILD)/$(1)/$(CHECK_WORK)/results/asap7/$(1)/base
+check_results = $(BUILD)/$(1)$(CHECK_GRADE)/$(CHECK_WORK)/results/asap7/$(1)$(CHECK_GRADE)/base
 CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CHECK_KIT)/lef/fakeregfile_128x64.lef
@@ -35,7 +37,7 @@ $(CHECKS)/cells.v: checks/cell_models.py
 # RESET
 # On the RTL, and on every level's synthesized netlist.
 RESET_RTL = $(abspath $(1)/mru_pkg.sv $(addprefix $(1)/,$(filter-out mru_pkg.sv,$(notdir $(wildcard rtl/*.sv)))))
-RESET_NETLISTS ?= $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/synth/$(level).v)
+RESET_NETLISTS ?= $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)$(CHECK_GRADE)/synth/$(level).v)
 RESET_MODELS = $(abspath model/fakeregfile_128x64.v) $(CHECKS)/cells.v $(abspath checks/reset_tb.sv)
 
 # $(1) name, $(2) design files, $(3) simulation
@@ -89,7 +91,8 @@ check-scan-bad-si check-scan-bad-se: check-scan-bad-%: $(CHECKS)/cells.v
 
 # SLVT AND HOLD BUFFERS
 # The routed DEF is kept in final/, the placed one beside the flow's work folder
-check_def = $(if $(filter 6_final,$(CHECK_STAGE)),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/$(CHECK_WORK)/$(1).def)
+check_def = $(if $(filter 6_final,$(CHECK_STAGE)),$(BUILD)/$(1)$(CHECK_GRADE)/final/$(1)$(CHECK_GRADE).def,\
+  $(BUILD)/$(1)$(CHECK_GRADE)/$(CHECK_WORK)/$(1)$(CHECK_GRADE).def)
 
 # $(1) level, $(2) DEF, $(3) LEF views of the partitions
 cells_command = $(CHECK_PYTHON) checks/cell_mix.py --level $(1) --def $(2) $(foreach lef,$(CHECK_LEFS) $(3),--lef $(lef))
@@ -124,7 +127,7 @@ CHECK_VIEWS_ff ?= $(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)/fina
 
 # $(1) level, $(2) mode, $(3) corner
 late_run = ( run=$(CHECKS)/late/$(1)_$(2)_$(3); LEVEL=$(1) MODE=$(2) CORNER=$(3) \
-  ODB_FILE=$(call check_results,$(1))/$(CHECK_STAGE).odb SDC_FILE=$(abspath constraints/$(1)_$(2).sdc) \
+  ODB_FILE=$(call check_results,$(1))/$(CHECK_STAGE).odb SDC_FILE=$(abspath constraints/$(1)$(CHECK_GRADE)_$(2).sdc) \
   SPEF_FILE=$(CHECK_SPEF_$(1)_$(3)) LIB_FILES="$(CHECK_LIBS_$(3)) $(if $(filter mru,$(1)),$(CHECK_VIEWS_$(3)))" \
   FLOW_HOME=$(FLOW_HOME) REPORT_FILE=$$run.rpt $(LAYOUT) checks/late_change.tcl > $$run.log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL) ' $$run.log; [ $$status -eq 0 ] && grep -q '^PASS ' $$run.log \
@@ -146,7 +149,7 @@ RAM_LEVELS := mru_slice mru_writeback
 
 # $(1) level, $(2) mode, $(3) corner
 ram_run = ( run=$(CHECKS)/ram/$(1)_$(2)_$(3); LEVEL=$(1) MODE=$(2) CORNER=$(3) \
-  ODB_FILE=$(call check_results,$(1))/$(CHECK_STAGE).odb SDC_FILE=$(abspath constraints/$(1)_$(2).sdc) \
+  ODB_FILE=$(call check_results,$(1))/$(CHECK_STAGE).odb SDC_FILE=$(abspath constraints/$(1)$(CHECK_GRADE)_$(2).sdc) \
   SPEF_FILE=$(CHECK_SPEF_$(1)_$(3)) LIB_FILES="$(CHECK_LIBS_$(3))" \
   FLOW_HOME=$(FLOW_HOME) REPORT_FILE=$$run.rpt $(LAYOUT) checks/ram_paths.tcl > $$run.log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL) ' $$run.log; [ $$status -eq 0 ] && grep -q '^PASS ' $$run.log \
@@ -165,7 +168,7 @@ $(foreach level,$(RAM_LEVELS),report-ram-$(level)): report-ram-%:
 # fast corner. It reports and judges nothing, but fails when a run cannot finish.
 # $(1) level, $(2) corner
 clock_run = ( run=$(CHECKS)/clocks/$(1)_$(2); LEVEL=$(1) CORNER=$(2) \
-  ODB_FILE=$(call check_results,$(1))/$(CHECK_STAGE).odb SDC_FILE=$(abspath constraints/$(1)_func.sdc) \
+  ODB_FILE=$(call check_results,$(1))/$(CHECK_STAGE).odb SDC_FILE=$(abspath constraints/$(1)$(CHECK_GRADE)_func.sdc) \
   SPEF_FILE=$(CHECK_SPEF_$(1)_$(2)) LIB_FILES="$(CHECK_LIBS_$(2)) $(if $(filter mru,$(1)),$(CHECK_VIEWS_$(2)))" \
   FLOW_HOME=$(FLOW_HOME) REPORT_FILE=$$run.rpt $(LAYOUT) checks/clock_tree.tcl > $$run.log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL) ' $$run.log; [ $$status -eq 0 ] && grep -q '^PASS ' $$run.log \

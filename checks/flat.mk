@@ -1,4 +1,4 @@
-FLAT := $(BUILD)/flat
+FLAT := $(BUILD)/flat$(CHECK_GRADE)
 FLAT_STAGE ?= place
 FLAT_RUN ?= $(FLAT)/$(FLAT_STAGE)
 FLAT_TOP := mru
@@ -16,13 +16,13 @@ FLAT_LIBS_fast = $(FAST_LIBS)
 # place: each level's placed netlist, with parasitics estimated from its placement into FLAT_RUN.
 # final: the routed netlists and extracted parasitics. FLAT_NETLIST_<level>, FLAT_SPEF_<level> and
 # FLAT_DATABASE_<level> replace a level's file.
-flat_results = $(BUILD)/$(1)/place/results/asap7/$(1)/base
+flat_results = $(BUILD)/$(1)$(CHECK_GRADE)/place/results/asap7/$(1)$(CHECK_GRADE)/base
 flat_netlist_place = $(call flat_results,$(1))/3_place.v
 flat_database_place = $(call flat_results,$(1))/3_place.odb
 flat_spef_place = $(FLAT_RUN)/$(1).spef
-flat_netlist_final = $(BUILD)/$(1)/final/$(1).v
+flat_netlist_final = $(BUILD)/$(1)$(CHECK_GRADE)/final/$(1)$(CHECK_GRADE).v
 flat_database_final = $(call flat_results,$(1))/6_final.odb
-flat_spef_final = $(BUILD)/$(1)/final/$(1).spef
+flat_spef_final = $(BUILD)/$(1)$(CHECK_GRADE)/final/$(1)$(CHECK_GRADE).spef
 
 flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(call flat_netlist_$(FLAT_STAGE),$(1)))
 flat_database = $(or $(FLAT_DATABASE_$(1)),$(call flat_database_$(FLAT_STAGE),$(1)))
@@ -39,7 +39,7 @@ flat_verdict = status=$$?; \
 # $(1) level
 flat_level = LEVEL=$(1) ODB_FILE=$(call flat_database,$(1)) PINS_FILE=$(FLAT_RUN)/$(1).pins \
   $(if $(filter place,$(FLAT_STAGE)),SPEF_FILE=$(FLAT_RUN)/$(1).spef LIB_FILES="$(SLOW_LIBS)" \
-  SDC_FILE=$(ROOT)/constraints/$(1).sdc) FLOW_HOME=$(FLOW_HOME) \
+  SDC_FILE=$(ROOT)/constraints/$(1)$(CHECK_GRADE).sdc) FLOW_HOME=$(FLOW_HOME) \
   timeout $(FLAT_TIMEOUT) $(LAYOUT) checks/flat_level.tcl > $(FLAT_RUN)/$(1).log 2>&1; \
   $(call flat_verdict,$(FLAT_RUN)/$(1).log,$(1))
 
@@ -48,7 +48,7 @@ flat_level = LEVEL=$(1) ODB_FILE=$(call flat_database,$(1)) PINS_FILE=$(FLAT_RUN
 flat_session = run=$(FLAT_RUN)/$(1)_$(2); TOP=$(FLAT_TOP) STAGE=$(FLAT_STAGE) MODE=$(1) CORNER=$(2) \
   LIB_FILES="$(FLAT_LIBS_$(2))" NETLIST_FILES="$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level)))" \
   $(foreach level,$(FLAT_LEVELS),SPEF_$(level)=$(call flat_spef,$(level)) PINS_$(level)=$(FLAT_RUN)/$(level).pins) \
-  SDC_FILE=$(FLAT_SDC_DIR)/$(FLAT_TOP)_$(1).sdc REPORT_FILE=$$run.rpt \
+  SDC_FILE=$(FLAT_SDC_DIR)/$(FLAT_TOP)$(CHECK_GRADE)_$(1).sdc REPORT_FILE=$$run.rpt \
   timeout $(FLAT_TIMEOUT) $(LAYOUT) checks/flat_timing.tcl > $$run.log 2>&1; \
   $(call flat_verdict,$$run.log,$(FLAT_STAGE) $(1) $(2)) > $$run.verdict; result=$$?; \
   { [ ! -f $$run.rpt ] || sed '/^$$/q' $$run.rpt; cat $$run.verdict; } | tee -a $(FLAT_RUN)/summary.txt; \

@@ -4,16 +4,18 @@
 # layouts of both revisions. It runs outside CI and ends with what failed. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the recorded figures.
 SIGNOFF_LEVELS := mru_slice mru_writeback mru
-SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(addsuffix _b0,$(SIGNOFF_LEVELS))
+SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(addsuffix _b0,$(SIGNOFF_LEVELS)) $(addsuffix _$(GRADE),$(SIGNOFF_LEVELS))
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-FINAL_CHECKS := CHECK_STAGE=6_final \
-  $(foreach level,$(SIGNOFF_LEVELS),$(foreach corner,ss ff,CHECK_SPEF_$(level)_$(corner)=$(BUILD)/$(level)/final/$(level).spef)) \
-  CHECK_VIEWS_ss="$(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)/final/$(level)_slow.lib)" \
-  CHECK_VIEWS_ff="$(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)/final/$(level)_fast.lib)" \
-  CHECK_PARTITION_LEFS="$(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)/final/$(level).lef)"
+# $(1) grade suffix, empty for the 1.1 GHz levels
+final_checks = CHECK_STAGE=6_final CHECK_GRADE=$(1) \
+  $(foreach level,$(SIGNOFF_LEVELS),$(foreach corner,ss ff,CHECK_SPEF_$(level)_$(corner)=$(BUILD)/$(level)$(1)/final/$(level)$(1).spef)) \
+  CHECK_VIEWS_ss="$(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)$(1)/final/$(level)$(1)_slow.lib)" \
+  CHECK_VIEWS_ff="$(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)$(1)/final/$(level)$(1)_fast.lib)" \
+  CHECK_PARTITION_LEFS="$(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)$(1)/final/$(level)$(1).lef)"
+FINAL_CHECKS := $(call final_checks,)
 
-.PHONY: signoff signoff-build signoff-checks
+.PHONY: signoff signoff-build signoff-checks signoff-checks-grade
 signoff:
 	$(MAKE) --no-print-directory signoff-build
 	failed=""; \
@@ -21,14 +23,18 @@ signoff:
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory -k signoff-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory -k signoff-checks-grade || failed="$$failed own-checks-$(GRADE)"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
 	echo "PASS signoff: every level and revision, and every own check"
 
-# The partitions go through the flow side by side, then the top, then B0 of each level.
+# The partitions go through the flow side by side, then the top, then B0 of each level, then the
+# levels of the 1.2 GHz grade in the same order.
 signoff-build:
 	$(MAKE) --no-print-directory -j 2 views-mru_slice views-mru_writeback
 	$(MAKE) --no-print-directory gds-mru
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -j 2 views-mru_slice_$(GRADE) views-mru_writeback_$(GRADE)
+	$(MAKE) --no-print-directory gds-mru_$(GRADE)
 
 signoff-checks:
 	$(MAKE) --no-print-directory check-mru_slice check-mru_writeback check-mru
@@ -37,4 +43,12 @@ signoff-checks:
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final
 	$(MAKE) --no-print-directory check-b0-record report-b0 equivalence-b0
 	$(MAKE) --no-print-directory flat-timing-b0
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-a0 handoff-b0
+
+# The same checks on the grade's routed levels, which have no B0.
+signoff-checks-grade:
+	$(MAKE) --no-print-directory check-mru_slice_$(GRADE) check-mru_writeback_$(GRADE) check-mru_$(GRADE)
+	$(MAKE) --no-print-directory check-reset-synth CHECK_GRADE=_$(GRADE)
+	$(MAKE) --no-print-directory check-scan check-cells report-late report-clocks report-ram $(call final_checks,_$(GRADE))
+	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final CHECK_GRADE=_$(GRADE)
+	$(MAKE) --no-print-directory handoff-$(GRADE)

@@ -12,10 +12,10 @@ set control_inputs [get_ports {hold_load start start_* core_reset}]
 set_input_delay {*}$core -max 250 $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
 
-# Output register, to the writeback. The slice keeps the 229 ps of the released grade from its
-# clock to the pin, and the writeback takes the 76 ps that the shorter period costs, since its
-# paths from these inputs had the slack.
-set_output_delay {*}$core -max 600 [get_ports out_*]
+# Output register, to the writeback. The output registers sit behind their groups' clock gates,
+# about 40 ps later than the mean arrival at 833 ps, so the slice gets 263 ps from the clock to the
+# pin, and the writeback, whose paths from these inputs had the slack, the rest.
+set_output_delay {*}$core -max 570 [get_ports out_*]
 # The writeback takes the outputs as held for 25 ps after the clock
 set_output_delay {*}$core -min -25 [get_ports out_*]
 

@@ -5,9 +5,8 @@ set core [at_mean_arrival core_clk]
 
 # Slice outputs, from the slices' output registers across the channel. The slices hold their
 # outputs for at least 25 ps after the clock (their -min output delay), which spares the writeback
-# a hold buffer on each of its 2,300 slice inputs. The slices keep their 233 ps to the pin, so the
-# writeback takes the whole of the shorter period on these paths.
-set_input_delay {*}$core -max 233 [get_ports slice_*]
+# a hold buffer on each of its 2,300 slice inputs. The slices take 263 ps to the pin at 833 ps.
+set_input_delay {*}$core -max 263 [get_ports slice_*]
 set_input_delay {*}$core -min 25 [get_ports slice_*]
 
 # Tag and reset, from the top's ingress through the middle channel

@@ -33,9 +33,17 @@ handoff_final_b0 = $(BUILD)/$(1)/b0/final/$(1)
 handoff_sdc_b0 = $(B0_SDC_$(1)_$(2))
 handoff_flow_sdc_b0 = $(B0_SDC_$(1))
 
+# 1.2 GHZ INPUTS
+# The grade's levels have folders and constraints of their own, under the level's name and the grade.
+handoff_database_1200 = $(BUILD)/$(1)_1200/place/results/asap7/$(1)_1200/base/6_final.odb
+handoff_final_1200 = $(BUILD)/$(1)_1200/final/$(1)_1200
+handoff_sdc_1200 = constraints/$(1)_1200_$(2).sdc
+handoff_flow_sdc_1200 = constraints/$(1)_1200.sdc
+
 # A sign-off SDC is rewritten whenever a file that it may source changes.
 handoff_sdc_sources_a0 = $(wildcard constraints/*.sdc)
 handoff_sdc_sources_b0 = $(wildcard constraints/*.sdc $(B0_SDC_DIR)/*.sdc)
+handoff_sdc_sources_1200 = $(wildcard constraints/*.sdc)
 
 # $(1) revision
 handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_database_$(1),$(level)) \
@@ -61,10 +69,10 @@ handoff_log = $(HANDOFF)/$(1)/logs/$(2)
 # The files of a revision are made by a make of their own, which reads this file alone. The
 # layout's rules are then out of reach, so an input that is stale or missing is never rebuilt.
 ifndef HANDOFF_REVISION
-.PHONY: handoff handoff-a0 handoff-b0
-handoff: handoff-a0 handoff-b0
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1200
+handoff: handoff-a0 handoff-b0 handoff-1200
 
-handoff-a0 handoff-b0: handoff-%:
+handoff-a0 handoff-b0 handoff-1200: handoff-%:
 	@missing=0; for file in $(call handoff_inputs,$*); do \
 	  [ -f $$file ] || { echo "FAIL handoff-$*: missing input $$file"; missing=1; }; done; \
 	  [ $$missing = 0 ]
