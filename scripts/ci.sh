@@ -29,32 +29,43 @@ step() {
 step ram-views make --no-print-directory ram-views
 
 # FUNCTION
-# The three levels share one testbench, so their runs go side by side, four cores each.
-for level in mru mru_slice mru_writeback; do
-  ( step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 \
-      --out "$out/signoff-$level" >"$out/function-$level.result" ) &
-done
-wait
-for level in mru mru_slice mru_writeback; do
-  cat "$out/function-$level.result"
-  if grep -q '^PASS' "$out/function-$level.result"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-  fi
-done
+# The three levels share one testbench, so their runs go side by side, four cores each. The 1.2 GHz
+# grade runs the same testbench at its own periods.
+function_runs() {
+  for level in "$@"; do
+    ( step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 \
+        --out "$out/signoff-$level" >"$out/function-$level.result" ) &
+  done
+  wait
+  for level in "$@"; do
+    cat "$out/function-$level.result"
+    if grep -q '^PASS' "$out/function-$level.result"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  done
+}
+function_runs mru mru_slice mru_writeback
+function_runs mru_1200 mru_slice_1200 mru_writeback_1200
 
 # FLOW THROUGH PLACEMENT, EQUIVALENCE
 step flow-mru_slice make --no-print-directory ci-flow place-mru_slice
-step synth make --no-print-directory synth-mru_writeback synth-mru
+step synth make --no-print-directory synth-mru_writeback synth-mru synth-mru_slice_1200 synth-mru_writeback_1200 \
+  synth-mru_1200
 
 # CONSTRAINTS AND TAPS
 step early-mru_slice signoff run signoff/mru_slice.toml --early build/mru_slice/place/mru_slice.def -j "$jobs" --out "$out/early-mru_slice"
 step early-mru_writeback signoff run signoff/mru_writeback.toml --early build/mru_writeback/synth/mru_writeback.v -j "$jobs" --out "$out/early-mru_writeback"
 step early-mru signoff run signoff/mru.toml --early build/mru/synth/mru.v -j "$jobs" --out "$out/early-mru"
+for level in mru_slice mru_writeback mru; do
+  step "early-${level}_1200" signoff run "signoff/${level}_1200.toml" --early "build/${level}_1200/synth/$level.v" \
+    -j "$jobs" --out "$out/early-${level}_1200"
+done
 
 # OWN CHECKS
 step check-reset make --no-print-directory check-reset-rtl check-reset-synth
+step check-reset-1200 make --no-print-directory check-reset-synth CHECK_GRADE=_1200
 step check-scan make --no-print-directory check-scan-mru_slice
 
 echo "$passed passed, $failed failed"

@@ -15,6 +15,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# SLVT RECOVERY
+# Where a level asks for it, SLVT cells on paths with slack go back to higher Vt.
+if {[info exists ::env(VT_RECOVERY_SLACK)]} {
+  estimate_parasitics -global_routing
+  source [file join [file dirname [info script]] .. vt_recovery.tcl]
+}
+
 # HOLD FROM THE INPUT PORTS
 # The flow's repair keeps only the flow's margin, and its slew buffers can take back what the
 # tree's hook gave the port paths, so the wider margins are restored here.

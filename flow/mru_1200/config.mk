@@ -13,3 +13,9 @@ export SLEW_MARGIN = 15
 export HOLD_SLACK_MARGIN = 5
 export CORE_INPUT_HOLD_MARGIN = 25
 export FABRIC_INPUT_HOLD_MARGIN = 13
+
+# GLOBAL ROUTING
+# The placement's repair gives the 2,586 output buffers SLVT while the estimates still miss the
+# 455 ps output budget, and 1,417 stayed SLVT after routing with 70 ps to spare, 23% of the top's
+# cells. After its repairs the hook takes SLVT cells with over 30 ps of slack back to higher Vt.
+export VT_RECOVERY_SLACK = 30
