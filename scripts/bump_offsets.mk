@@ -18,41 +18,50 @@
 BUMP_OFFSETS ?= 0,0 0,8.9 0,30.5 36,8.9 36,30.5
 BUMP_SWEEP := $(foreach dy,0 2.4 4.8 6.2 7.2 8.0 8.9 9.6 12 14.4 16.8 19.2 21.6 24 26.4 27.8 28.8 29.6 30.5 \
   31.2 33.6 36 38.4 40.8,0,$(dy)) $(foreach dx,7.2 14.4 21.6 28.8 36,$(dx),8.9 $(dx),30.5)
-BUMP_STUDY := $(BUILD)/bump_offsets
+# Each grade's top has its own study: build/bump_offsets/ for mru, build/bump_offsets_1200/ for mru_1200.
+BUMP_TOPS := mru mru_1200
+bump_study = $(or $(BUMP_STUDY_$(1)),$(BUILD)/bump_offsets$(patsubst mru%,%,$(1)))
 # The copies stand outside build/, which each of them links to.
 BUMP_ROOTS ?= /tmp/mru-bump-offsets
 BUMP_JOBS ?= 2
 
-.PHONY: bump-offsets bump-sweep
-bump-offsets: $(foreach offset,$(BUMP_OFFSETS),$(BUMP_STUDY)/$(offset)/report.json)
-	rm -f $(BUMP_STUDY)/summary.txt
+.PHONY: bump-offsets bump-sweep $(addprefix bump-offsets-,$(BUMP_TOPS)) $(addprefix bump-sweep-,$(BUMP_TOPS))
+bump-offsets: $(addprefix bump-offsets-,$(BUMP_TOPS))
+bump-sweep: $(addprefix bump-sweep-,$(BUMP_TOPS))
+
+# $(1) top
+define bump_top_rules
+bump-offsets-$(1): $(foreach offset,$(BUMP_OFFSETS),$(call bump_study,$(1))/$(offset)/report.json)
+	rm -f $(call bump_study,$(1))/summary.txt
 	for offset in $(BUMP_OFFSETS); do \
-	  verdict=$$(sed -n 's/^\(PASS\|FAIL\)  ir.*/\1/p' $(BUMP_STUDY)/$$offset/signoff.log); \
+	  verdict=$$$$(sed -n 's/^\(PASS\|FAIL\)  ir.*/\1/p' $(call bump_study,$(1))/$$$$offset/signoff.log); \
 	  $(CHECK_PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); \
 	    print(sys.argv[2], sys.argv[3], *[i['name'] + ' ' + i['text'] for i in d['checks']['ir']['items']], sep='  ')" \
-	    $(BUMP_STUDY)/$$offset/report.json $$offset "$${verdict:-NONE}" >> $(BUMP_STUDY)/summary.txt || exit 1; \
+	    $(call bump_study,$(1))/$$$$offset/report.json $$$$offset "$$$${verdict:-NONE}" >> $(call bump_study,$(1))/summary.txt || exit 1; \
 	done
-	cat $(BUMP_STUDY)/summary.txt
-	awk -F '  ' '$$2 != "PASS" { bad = bad " " $$1 } END { if (bad != "") { print "FAIL bump-offsets:" bad; exit 1 } }' \
-	  $(BUMP_STUDY)/summary.txt
-	@echo "PASS bump-offsets: $(words $(BUMP_OFFSETS)) offsets"
+	cat $(call bump_study,$(1))/summary.txt
+	awk -F '  ' '$$$$2 != "PASS" { bad = bad " " $$$$1 } END { if (bad != "") { print "FAIL bump-offsets $(1):" bad; exit 1 } }' \
+	  $(call bump_study,$(1))/summary.txt
+	@echo "PASS bump-offsets $(1): $(words $(BUMP_OFFSETS)) offsets"
 
-bump-sweep:
-	$(MAKE) --no-print-directory -k bump-offsets BUMP_OFFSETS="$(BUMP_SWEEP)" BUMP_STUDY=$(BUILD)/bump_sweep
+bump-sweep-$(1):
+	$(MAKE) --no-print-directory -k bump-offsets-$(1) BUMP_OFFSETS="$(BUMP_SWEEP)" BUMP_STUDY_$(1)=$(BUILD)/bump_sweep$(patsubst mru%,%,$(1))
+endef
 
-# $(1) offset as DX,DY in um
+# $(1) top, $(2) offset as DX,DY in um
 define bump_offset_rule
-$(BUMP_STUDY)/$(1)/report.json: scripts/bumps.py flow/floorplan.mk flow/pdn_top.tcl $(BUILD)/mru/final/mru.def
-	rm -rf $(BUMP_ROOTS)/$(1) && mkdir -p $(BUMP_ROOTS)/$(1) $(BUMP_STUDY)/$(1)
-	git archive HEAD | tar -x -C $(BUMP_ROOTS)/$(1)
-	ln -s $(BUILD) $(BUMP_ROOTS)/$(1)/build
-	$(CHECK_PYTHON) scripts/bumps.py --offset $(subst $(comma), ,$(1)) > $(BUMP_ROOTS)/$(1)/signoff/bumps.toml
-	cd $(BUMP_ROOTS)/$(1) && signoff run signoff/mru.toml --only levels,power,ir -j $(BUMP_JOBS) \
-	  --out $(BUMP_STUDY)/$(1)/out > $(BUMP_STUDY)/$(1)/signoff.log 2>&1; \
-	  grep -q '^PASS  levels' $(BUMP_STUDY)/$(1)/signoff.log && grep -q '^PASS  power' $(BUMP_STUDY)/$(1)/signoff.log \
-	  && grep -q '^\(PASS\|FAIL\)  ir' $(BUMP_STUDY)/$(1)/signoff.log || { tail -20 $(BUMP_STUDY)/$(1)/signoff.log; exit 1; }
-	cp $(BUMP_ROOTS)/$(1)/signoff/bumps.toml $(BUMP_STUDY)/$(1)/bumps.toml
-	cp $(BUMP_STUDY)/$(1)/out/report.json $$@
+$(call bump_study,$(1))/$(2)/report.json: scripts/bumps.py flow/floorplan.mk flow/pdn_top.tcl $(BUILD)/$(1)/final/$(1).def
+	rm -rf $(BUMP_ROOTS)/$(1)/$(2) && mkdir -p $(BUMP_ROOTS)/$(1)/$(2) $(call bump_study,$(1))/$(2)
+	git archive HEAD | tar -x -C $(BUMP_ROOTS)/$(1)/$(2)
+	ln -s $(BUILD) $(BUMP_ROOTS)/$(1)/$(2)/build
+	$(CHECK_PYTHON) scripts/bumps.py --offset $(subst $(comma), ,$(2)) > $(BUMP_ROOTS)/$(1)/$(2)/signoff/bumps.toml
+	cd $(BUMP_ROOTS)/$(1)/$(2) && signoff run signoff/$(1).toml --only levels,power,ir -j $(BUMP_JOBS) \
+	  --out $(call bump_study,$(1))/$(2)/out > $(call bump_study,$(1))/$(2)/signoff.log 2>&1; \
+	  grep -q '^PASS  levels' $(call bump_study,$(1))/$(2)/signoff.log && grep -q '^PASS  power' $(call bump_study,$(1))/$(2)/signoff.log \
+	  && grep -q '^\(PASS\|FAIL\)  ir' $(call bump_study,$(1))/$(2)/signoff.log || { tail -20 $(call bump_study,$(1))/$(2)/signoff.log; exit 1; }
+	cp $(BUMP_ROOTS)/$(1)/$(2)/signoff/bumps.toml $(call bump_study,$(1))/$(2)/bumps.toml
+	cp $(call bump_study,$(1))/$(2)/out/report.json $$@
 endef
 comma := ,
-$(foreach offset,$(BUMP_OFFSETS),$(eval $(call bump_offset_rule,$(offset))))
+$(foreach top,$(BUMP_TOPS),$(eval $(call bump_top_rules,$(top))) \
+  $(foreach offset,$(BUMP_OFFSETS),$(eval $(call bump_offset_rule,$(top),$(offset)))))
