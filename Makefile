@@ -199,6 +199,15 @@ $(foreach level,$(ALL_PARTITIONS),$(eval report-final-$(level): $(call final,$(l
     SDC_FILE=$(abspath $(SDC_$(level))) REPORT_FILE=$(call final,$(level))/timing_$(corner).rpt \
     $(LAYOUT) scripts/report_routed.tcl | tail -1 ;)))
 
+# SETUP PATH CLASSES AFTER ROUTING
+# The worst setup path of each class (scripts/path_classes.tcl) at the slow corner with the flow SDC.
+$(foreach level,$(ALL_LEVELS),$(eval report-classes-$(level): $(call final,$(level))/$(level).def ; \
+  LEVEL=$(call design,$(level)) LIB_FILES="$(SLOW_LIBS) $(if $(filter $(TOPS),$(level)),$(addsuffix _slow.lib,$(call partition_final,$(level))))" \
+  ODB_FILE=$(call results,$(level))/6_final.odb SPEF_FILE=$(call final,$(level))/$(level).spef \
+  SDC_FILE=$(abspath $(SDC_$(level))) REPORT_FILE=$(call final,$(level))/classes.rpt FLOW_HOME=$(FLOW_HOME) \
+  $(LAYOUT) scripts/path_classes.tcl > $(call final,$(level))/classes.log 2>&1 \
+  || { tail -5 $(call final,$(level))/classes.log; exit 1; }; cat $(call final,$(level))/classes.rpt))
+
 # CHECKS
 # Floorplan and scan targets on the placed DEF, then the constraints, macros and supplies on the
 # placed database.
