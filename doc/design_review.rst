@@ -222,3 +222,57 @@ out.
      - low
      - Re-derived for the RAMs at the middle of the strip (up to 118 um). The split stands.
      - flat timing, slice to writeback (setup +210.8 ps at the slow corner, route-top-20)
+
+Speed grade 1200
+----------------
+
+These cases were raised against the plan's section on the 1.2 GHz grade and its drafted limits, looking for
+faults against the budgets, at limits and at mode changes. Each is fixed in the plan and the grade's
+limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A line's pointer planes are four beats on the fill link. With ``fabric_clk`` left at 1.25 GHz, a line
+       every 3.33 ns keeps the link busy 96% of the time, and the testbench's fill partner (8 beats in 9
+       cycles) would hold save near 4.2 and resolve near 4.3 cycles a line.
+     - high
+     - ``fabric_clk`` rises with the core clock to 0.733 ns, and the crossing bound follows it.
+     - the locked testbench at 0.833 and 0.733 ns (``workload``: 4.00 and 4.00 cycles a line, first beat
+       after 9 cycles) in the grade's sign-off
+   * - G2
+     - Port times scaled with the period (293, 376 and 417 ps) would overrun every ``core_clk`` port of a chip
+       built to the released integration note, and the writeback's worst path to ``color_out_data`` would
+       miss 455 ps by about 12 ps flat.
+     - high
+     - The grade keeps 320, 410 and 455 ps. Only the fill link, at half its period, scales to 367 ps.
+     - the grade's top sign-off and flat timing (writeback to the output ports +14.7 ps at SS)
+   * - G3
+     - Deficits predicted by taking 76 ps off every path miss the top's fill clock gate (fabric) and the
+       slice's output share, and pulling the slice's output registers early to meet a smaller share breaks
+       the 25 ps of output hold that the writeback relies on at its 2,300 slice inputs.
+     - medium
+     - Deficits are predicted per clock and per budget, the shares are re-split first, and no clock is
+       scheduled on port registers.
+     - Plan, section Speed grade 1200, and run route-1200 (each class predicted and measured)
+   * - G4
+     - Once the grade's limits are locked, a sign-off of release 1.1's commit beside the present lock reports
+       three locked files missing, so release 1.1 no longer reproduces at its own commit.
+     - medium
+     - The grade's limits came in a commit of their own before other work. Release 1.1's configurations
+       reproduce at the current head, where they are unchanged.
+     - the record checks of the six 1.1 GHz configurations in release 1.2's closing run
+   * - G5
+     - Both grades read the same RTL, so a change made for the grade would rebuild release 1.1 from new RTL
+       and void its B0 ECO, hand-off views and freeze.
+     - medium
+     - A grade-only change would enter through a parameter or files that only the grade reads. None was
+       needed: the RTL is unchanged for both grades.
+     - the 1.1 GHz record checks; the RTL's last change is older than release 1.1

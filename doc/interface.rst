@@ -428,3 +428,51 @@ The unit never reads and writes one word of a RAM on one edge. This holds for th
 takes the place of such a read, and for the pointer RAMs, as given under Pointer fill link. The RAMs'
 behavioural model returns the inverted old word for such a read, so a break of this rule shows in simulation
 as wrong pointers or a wrong mask entry (Integration notes, section RAM models).
+
+Speed grade 1200
+----------------
+
+The unit also comes in a faster grade, built as its own layouts (``mru_slice_1200``, ``mru_writeback_1200``
+and ``mru_1200``) from the same RTL. Its ports, pin positions, outline and bump pattern are those of the
+1.1 GHz grade, so a chip takes either. Everything in this note holds for both grades except the figures
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk`` period
+     - 0.909 ns
+     - 0.833 ns
+   * - ``fabric_clk`` period
+     - 0.8 ns
+     - 0.733 ns (1.364 GHz)
+   * - Color input, ``color_in_ready``, scan ports (functional mode)
+     - 0.320 ns
+     - 0.320 ns
+   * - Output credits in, ``pointer_fill_credit`` out
+     - 0.410 ns
+     - 0.410 ns
+   * - Stream outputs
+     - 0.455 ns
+     - 0.455 ns
+   * - Fill link (``pointer_fill_valid``, ``pointer_fill_data``, ``pointer_fill_link_up``)
+     - 0.400 ns, half the period
+     - 0.367 ns, half the period
+   * - Bound on paths between the clocks and from the raw resets
+     - 0.8 ns
+     - 0.733 ns
+   * - Hold uncertainty at SS and FF
+     - 5 ps (10 ps in B0)
+     - 10 ps
+   * - Transition on data nets, SS
+     - 100 ps (75 ps in B0)
+     - 75 ps
+
+Port times are the neighbours' share of the period, in ns after the clock at the unit's pins, and stay
+fixed on the ``core_clk`` ports, so the chip's neighbours need no change. Only the fill link keeps half its
+period. A line's pointer planes are four beats on the fill link, so a line every four ``core_clk`` cycles
+keeps the link busy 88% of the time at 1.364 GHz, and ``fabric_clk`` rises with the core clock for that
+reason. The rate and latency figures above hold at both grades.

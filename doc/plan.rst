@@ -622,3 +622,213 @@ B0 tightens hold uncertainty to 10 ps and the slew limit to 75 ps, as an ECO tha
 level's instances. A fragment net with eight selects already lands between 75 and 100 ps, so the A0 flow repairs
 slew to 75 ps and hold to 10 ps of uncertainty while the A0 constraints keep the A0 limits. Placement keeps
 whitespace beside the RAM inputs and the port buffers for the ECO's buffers.
+
+Speed grade 1200
+----------------
+
+The 1.2 GHz grade lays out the same RTL again with ``core_clk`` at 0.833 ns and ``fabric_clk`` at 0.733 ns,
+in levels of its own (``mru_slice_1200``, ``mru_writeback_1200``, ``mru_1200``). Outlines, pins, the grid,
+the bump pattern, scan and the clock structure are those of the 1.1 GHz levels, and each grade level's flow
+settings include the 1.1 GHz level's and change only what is listed here. The 1.1 GHz levels are built and
+signed off as before. The interface note gives the grade's clocks and port times.
+
+The rules of a new tapeout apply from the start: 10 ps of hold uncertainty at SS and FF and 75 ps on data
+nets, in the grade's SDCs and in the flow. Repair aims 15% under the slew limit (63.75 ps), since routing
+raised the worst data net 11 ps over its placement target in release 1.1, and hold 5 ps past the
+uncertainty, which flat timing took back inside a block in release 1.1. The clock trees keep the 65 ps
+target of release 1.1. There is no late-change ECO in this grade.
+
+Partition shares
+~~~~~~~~~~~~~~~~
+
+The top's ``core_clk`` port times stay fixed, so every share that follows a physical delay keeps its
+value and the logic behind it loses the 76 ps. The fill inputs keep 300 ps of the shorter fabric period.
+The one share that moved is the slice-to-writeback split. At 0.909 ns the slice had 229 ps from the
+mean clock to its output pins. At 0.833 ns its output registers, behind their groups' clock gates,
+arrive about 40 ps after the mean (8 ps in release 1.1), and the slice missed 680 ps less 76 by 17 ps,
+while the writeback's paths from those inputs kept 46 ps. The split therefore moved 30 ps to the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - 0.909 ns
+     - 0.833 ns
+     - Reason
+   * - slice ``out_*`` (output delay)
+     - 0.680
+     - 0.570
+     - the slice's output registers arrive late behind their clock gates
+   * - writeback ``slice_*`` (input delay)
+     - 0.230
+     - 0.263
+     - the slice's share of the period
+   * - every other partition share
+     - as in Partition budgets
+     - the same
+     - a port buffer, register or route, which does not scale
+   * - top fill link
+     - 0.400
+     - 0.367
+     - half the fabric period
+
+Path classes
+~~~~~~~~~~~~
+
+``scripts/path_classes.tcl`` times the worst setup path of each class on a routed level at SS, with the
+flow SDC and the extracted parasitics, and fails unless the worst of the classes equals the level's worst
+slack. We ran it on release 1.1's layouts (the flow's own figure, which reads the slice's output ports 39 ps
+lower than sign-off) and predicted each class at the grade: core paths inside a level and core port paths
+lose 76 ps, fabric paths 67 ps, and the top's fill inputs 34 ps. The measured column is the grade's routed
+layouts of run route-1200-1, with the shares above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - 1.1 GHz (ps)
+     - Predicted (ps)
+     - Measured (ps)
+   * - slice
+     - outputs to ``out_*``
+     - -3.5
+     - -79.5 (-49.5 at the new share)
+     - 7.3
+   * - slice
+     - pointer RAM read into ``sample_*_c3``
+     - 85.5
+     - 9.5
+     - 25.7
+   * - slice
+     - rounding adders into the output groups
+     - 75.1
+     - -0.9
+     - 35.1
+   * - slice
+     - resolve adders
+     - 162.8
+     - 86.8
+     - 162.0
+   * - slice
+     - fragment fan-out to the sample selects
+     - 463.7
+     - 387.7
+     - 344.0
+   * - slice
+     - control inputs from the ingress
+     - 154.4
+     - 78.4
+     - 32.5
+   * - slice
+     - ``fill_*`` inputs (``fabric_clk``)
+     - 266.6
+     - 199.6
+     - 198.9
+   * - writeback
+     - ``slice_*`` inputs, the west-to-east bus
+     - 136.4
+     - 60.4 (30.4 at the new share)
+     - 51.8
+   * - writeback
+     - tag inputs
+     - 130.7
+     - 54.7
+     - 37.4
+   * - writeback
+     - stream outputs
+     - 97.1
+     - 21.1
+     - 42.2
+   * - writeback
+     - line-state merge loop and bypass
+     - 283.4
+     - 207.4
+     - 203.8
+   * - top
+     - ingress, color inputs to its registers
+     - 90.9
+     - 14.9
+     - 5.5
+   * - top
+     - ingress into the writeback's tag queue
+     - 235.9
+     - 159.9
+     - 16.9
+   * - top
+     - fill input to the fill side's clock gate enable
+     - 57.8
+     - 23.8
+     - 21.1
+   * - top
+     - stream outputs through the top's output buffers
+     - 114.6
+     - 38.6
+     - 48.0
+   * - flat
+     - slices into the writeback
+     - 210.5
+     - 134.5
+     - 131.1
+   * - flat
+     - writeback to the top's output ports
+     - 78.0
+     - 2.0
+     - 14.7
+   * - flat
+     - ingress into the slices
+     - 138.3
+     - 62.3
+     - 28.1
+
+Two classes were predicted to miss and closed in the flow's own repair: the slice's rounding adders and,
+once the share moved, its outputs. The repair sized and buffered them (4,400 buffers in the slice at the
+first share, 1,800 at the second) and used less than 2% SLVT in either partition. The ingress class of the
+top came out 9 ps below its prediction, because the top's repair traded it against the tag queue path
+into the writeback, which had 160 ps to spare and ended at 17 ps.
+
+At the top the placement's repair gave 2,586 output buffers SLVT while the estimates still missed the
+455 ps output time, and 1,417 of them stayed SLVT after routing with 70 ps to spare, 23.2% of the top's
+cells against the 25% limit. The stock power recovery changed nothing, so after the repairs on global routes
+the top's hook takes every SLVT cell whose outputs keep over 30 ps of slack back to RVT (LVT where RVT would
+leave under 15 ps). That moved 1,587 cells to RVT and 6 to LVT, left the worst setup slack where it was
+(5.0 ps on routed estimates) and the share at 2.5%. No clock was scheduled, and no port register moved,
+so the writeback keeps its 25 ps of output hold from the slices.
+
+Hold and area
+~~~~~~~~~~~~~
+
+Hold is repaired to 15 ps (10 ps of uncertainty and the 5 ps margin). The writeback's registers behind its
+2,300 slice inputs are clocked about 40 ps after the mean, so the slices' 25 ps of output hold no longer
+covers them, and the writeback's hold buffers rose to 6.7% of its cell area (4.2% in release 1.1), under the
+8% limit. The slice holds 3.3% and the top 3.5%.
+
+Placed and routed utilization at the outlines of release 1.1, from run route-1200-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1.1 GHz routed
+     - 1.2 GHz routed
+     - Cells, 1.1 / 1.2 GHz
+   * - slice
+     - 55.8%
+     - 59.5%
+     - 18,095 / 19,850
+   * - writeback
+     - 54.5%
+     - 58.4%
+     - 15,100 / 16,404
+   * - top
+     - 
+     - 81.5% (partitions included)
+     - 7,115 / 7,695
+
+Drop at the grade's power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static drop scales with current, so we estimated each level at 1.09 times its release 1.1 power: the slice
+0.44% VDD and 0.53% VSS, the writeback 0.71% and 0.70%, the top 0.82% and 0.94% at the signed-off offset,
+and 1.08% VSS and 1.09% VDD at the worst offsets of the bump pattern, all under their limits. The sign-off
+figures of each level are in the run record signoff-1200.
