@@ -280,8 +280,9 @@ clock tree are those of A0, so the chip's floorplan, bump map and clock tree sta
 Hand-off files
 --------------
 
-``make handoff-a0`` and ``make handoff-b0`` (``make handoff`` runs both) write the views of every level
-into ``build/handoff/REVISION/LEVEL/``. They build no layout. A missing input stops the revision with a list of
+``make handoff-a0`` and ``make handoff-b0`` write the views of every level into
+``build/handoff/REVISION/LEVEL/``, and ``make handoff`` runs both and the 1.2 GHz grade's. They build no
+layout. A missing input stops the revision with a list of
 what is missing, so B0 stops until the ECO has written its databases. The views that the layout wrote are
 copied, the top's abstract and timing views are written from its database, and each mode's sign-off SDC is
 read on the routed database and written out again as one file. Sources that begin with ``final/`` or
@@ -343,3 +344,16 @@ The B0 constraints are read from ``constraints/b0/`` under the A0 names. ``B0_SD
   driving cell. The chip times its own driver into the unit's input pins.
 
 Nothing compares the hand-off views with the sign-off runs. The manifest only records what was delivered.
+
+The 1.2 GHz grade
+-----------------
+
+The grade ``mru_1200`` has the outline, pins, pin positions, supply pins and bump pattern of ``mru``, so a
+chip takes either grade without change to its floorplan or grid. The chip must run ``core_clk`` at 0.833 ns
+and ``fabric_clk`` at 0.733 ns (1.364 GHz) with the grade, since at the old fill rate the link holds the
+unit above 4 cycles a line. The neighbours' port times are those of the 1.1 GHz grade, except the fill
+link's 367 ps, half its period (Interface, section Speed grade 1200). The grade has no B0, and was laid out
+under B0's rules from the start.
+
+``make handoff-1200`` writes the grade's views into ``build/handoff/1200/LEVEL/`` under the same names as
+above, from ``build/LEVEL_1200/`` and the constraints ``constraints/LEVEL_1200_MODE.sdc``.

@@ -680,7 +680,8 @@ flow SDC and the extracted parasitics, and fails unless the worst of the classes
 slack. We ran it on release 1.1's layouts (the flow's own figure, which reads the slice's output ports 39 ps
 lower than sign-off) and predicted each class at the grade: core paths inside a level and core port paths
 lose 76 ps, fabric paths 67 ps, and the top's fill inputs 34 ps. The measured column is the grade's routed
-layouts of run route-1200-1, with the shares above.
+layouts, with the shares above (runs route-1200-2 for the partitions and route-1200-4 for the top
+and flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -803,26 +804,27 @@ Hold is repaired to 15 ps (10 ps of uncertainty and the 5 ps margin). The writeb
 covers them, and the writeback's hold buffers rose to 6.7% of its cell area (4.2% in release 1.1), under the
 8% limit. The slice holds 3.3% and the top 3.5%.
 
-Placed and routed utilization at the outlines of release 1.1, from run route-1200-1:
+Utilization at the outlines of release 1.1, cells, taps and macros over the core, at placement (before the
+tree and timing repair) and after routing (runs route-1200-2 and route-1200-4):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - 1.1 GHz routed
-     - 1.2 GHz routed
-     - Cells, 1.1 / 1.2 GHz
+     - 1.1 GHz placed / routed
+     - 1.2 GHz placed / routed
+     - Cells after routing, 1.1 / 1.2 GHz
    * - slice
-     - 55.8%
-     - 59.5%
+     - 52.3% / 55.8%
+     - 53.8% / 59.5%
      - 18,095 / 19,850
    * - writeback
-     - 54.5%
-     - 58.4%
+     - 51.5% / 54.5%
+     - 52.3% / 58.4%
      - 15,100 / 16,404
-   * - top
-     - 
-     - 81.5% (partitions included)
+   * - top (partitions included)
+     - 81.1% / 81.3%
+     - 81.1% / 81.5%
      - 7,115 / 7,695
 
 Drop at the grade's power
