@@ -635,7 +635,7 @@ signed off as before. The interface note gives the grade's clocks and port times
 The rules of a new tapeout apply from the start: 10 ps of hold uncertainty at SS and FF and 75 ps on data
 nets, in the grade's SDCs and in the flow. Repair aims 15% under the slew limit (63.75 ps), since routing
 raised the worst data net 11 ps over its placement target in release 1.1, and hold 5 ps past the
-uncertainty, which flat timing took back inside a block in release 1.1. The clock trees keep the 65 ps
+uncertainty, since flat timing reads hold inside a block a few ps worse than the block alone. The clock trees keep the 65 ps
 target of release 1.1. There is no late-change ECO in this grade.
 
 Partition shares
@@ -645,8 +645,8 @@ The top's ``core_clk`` port times stay fixed, so every share that follows a phys
 value and the logic behind it loses the 76 ps. The fill inputs keep 300 ps of the shorter fabric period.
 The one share that moved is the slice-to-writeback split. At 0.909 ns the slice had 229 ps from the
 mean clock to its output pins. At 0.833 ns its output registers, behind their groups' clock gates,
-arrive about 40 ps after the mean (8 ps in release 1.1), and the slice missed 680 ps less 76 by 17 ps,
-while the writeback's paths from those inputs kept 46 ps. The split therefore moved 30 ps to the slice.
+arrive about 40 ps after the mean (8 ps in release 1.1), and the slice missed a 600 ps share by 17 ps,
+while the writeback's paths from those inputs kept 46 ps at 233 ps. The split therefore moved 30 ps to the slice.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +694,7 @@ and flat timing).
    * - slice
      - outputs to ``out_*``
      - -3.5
-     - -79.5 (-49.5 at the new share)
+     - -79.5 (+30.5 at the new share)
      - 7.3
    * - slice
      - pointer RAM read into ``sample_*_c3``
@@ -729,7 +729,7 @@ and flat timing).
    * - writeback
      - ``slice_*`` inputs, the west-to-east bus
      - 136.4
-     - 60.4 (30.4 at the new share)
+     - 60.4 (+27.4 at the new share)
      - 51.8
    * - writeback
      - tag inputs
@@ -782,9 +782,10 @@ and flat timing).
      - 62.3
      - 28.1
 
-Two classes were predicted to miss and closed in the flow's own repair: the slice's rounding adders and,
-once the share moved, its outputs. The repair sized and buffered them (4,400 buffers in the slice at the
-first share, 1,800 at the second) and used less than 2% SLVT in either partition. The ingress class of the
+One class was predicted to miss, the slice's rounding adders, and the flow's repair closed it. The slice's
+outputs came out 23 ps under their prediction at the new share, because their registers are now clocked
+later against the mean. The repair sized and buffered the slice's paths (4,400 buffers at the first share,
+1,800 at the second) and used less than 2% SLVT in either partition. The ingress class of the
 top came out 9 ps below its prediction, because the top's repair traded it against the tag queue path
 into the writeback, which had 160 ps to spare and ended at 17 ps.
 
