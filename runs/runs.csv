@@ -115,3 +115,15 @@ route-1200-2,mru_slice_1200,route,7.3,0.0,6.2,,,2907.3,19850,59.5
 route-1200-2,mru_writeback_1200,route,37.4,0.0,5.1,,,2203.9,16404,58.4
 route-1200-3,mru_1200,route,7.7,0.0,12.5,,,779.8,7694,81.5
 route-1200-4,mru_1200,route,5.5,0.0,11.3,,,779.9,7695,81.5
+signoff-1200,mru_slice_1200,signoff,0.0,0.0,7.8,,0,2907.3,19850,59.5
+signoff-1200,mru_writeback_1200,signoff,0.0,0.0,8.6,,0,2203.9,16404,58.4
+signoff-1200,mru_1200,signoff,0.0,0.0,12.0,,0,779.9,7695,81.5
+release-1.2,mru_slice,signoff,0.0,0.0,8.3,,0,2707.7,18095,55.8
+release-1.2,mru_writeback,signoff,0.0,0.0,5.2,,0,2014.8,15100,54.5
+release-1.2,mru,signoff,0.0,0.0,15.5,,0,706.1,7115,81.3
+release-1.2,mru_slice_b0,signoff,0.0,0.0,6.3,,0,2709.7,18129,55.8
+release-1.2,mru_writeback_b0,signoff,0.0,0.0,5.2,,0,2026.2,15286,54.7
+release-1.2,mru_b0,signoff,0.0,0.0,10.5,,0,706.3,7119,81.3
+release-1.2,mru_slice_1200,signoff,0.0,0.0,7.8,,0,2907.3,19850,59.5
+release-1.2,mru_writeback_1200,signoff,0.0,0.0,8.6,,0,2203.9,16404,58.4
+release-1.2,mru_1200,signoff,0.0,0.0,12.0,,0,779.9,7695,81.5
