@@ -21,19 +21,50 @@ def reset(args):
 
 
 # Netlist copy in which one scan flop halfway down the file has its scan input cut (si) or its
-# scan enable tied low (se)
+# scan enable tied low (se), or in which a plain flop on the core clock sits beside it on no chain
+# (off), as a spare flop placed after the scan swap would
 def scan(args):
     text = args.netlist.read_text()
     flops = list(re.finditer(r"^\s*SDF[HL]x\d+_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", text, re.M | re.S))
     if not flops:
         sys.exit(f"bad input: no scan flops in {args.netlist}")
     flop = flops[len(flops) // 2]
+    if args.pin == "off":
+        end = text.find("endmodule", flop.end())
+        if end < 0:
+            sys.exit(f"bad input: no endmodule after {flop.group(1)}")
+        extra = " DFFHQNx1_ASAP7_75t_R bad_spare_flop (.CLK(core_clk), .D(1'b0), .QN());\n"
+        args.output.write_text(text[:end] + extra + text[end:])
+        print(f"bad input: {args.output} with a plain flop on no chain")
+        return
     pin = args.pin.upper()
     body, count = re.subn(rf"\.{pin}\([^)]*\)", f".{pin}(1'b0)", flop.group(2))
     if count != 1:
         sys.exit(f"bad input: {flop.group(1)} has no {pin} pin")
     args.output.write_text(text[:flop.start(2)] + body + text[flop.end(2):])
     print(f"bad input: {args.output} with {pin} of {flop.group(1)} tied low")
+
+
+# DEF copy without the cells of every other spare module
+def spares(args):
+    text = args.def_file.read_text()
+    match = re.search(r"^(\s*COMPONENTS\s+)(\d+)(\s*;)(.*?)(^\s*END COMPONENTS)", text, re.M | re.S)
+    if not match:
+        sys.exit(f"bad input: no COMPONENTS in {args.def_file}")
+    kept = []
+    removed = 0
+    for entry in match.group(4).split(";")[:-1]:
+        module = re.match(r"\s*-\s+spare_(\d+)_", entry)
+        if module and int(module.group(1)) % 2 == 0:
+            removed += 1
+            continue
+        kept.append(entry)
+    if removed == 0:
+        sys.exit(f"bad input: no spare cells in {args.def_file}")
+    body = ";".join(kept) + ";" + match.group(4).split(";")[-1]
+    count = int(match.group(2)) - removed
+    args.output.write_text(text[:match.start(2)] + str(count) + match.group(3) + body + text[match.start(5):])
+    print(f"bad input: {args.output} without {removed} cells of the even spare modules")
 
 
 # DEF copy with every third cell made SLVT and one hold buffer added for every five cells
@@ -93,12 +124,17 @@ def main():
     command = commands.add_parser("scan")
     command.add_argument("netlist", type=pathlib.Path)
     command.add_argument("output", type=pathlib.Path)
-    command.add_argument("--pin", choices=["si", "se"], required=True)
+    command.add_argument("--pin", choices=["si", "se", "off"], required=True)
     command.set_defaults(run=scan)
     command = commands.add_parser("cells")
     command.add_argument("def_file", type=pathlib.Path)
     command.add_argument("output", type=pathlib.Path)
     command.set_defaults(run=cells)
+    command = commands.add_parser("spares")
+    command.add_argument("def_file", type=pathlib.Path)
+    command.add_argument("output", type=pathlib.Path)
+    command.set_defaults(run=spares)
+
     command = commands.add_parser("record")
     command.add_argument("def_file", type=pathlib.Path)
     command.add_argument("output", type=pathlib.Path)

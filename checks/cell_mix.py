@@ -23,10 +23,11 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
-                    masters[macro] = {"class": "", "area": None}
+                    masters[macro] = {"class": "", "area": None, "size": None}
                 elif macro and words[0] == "CLASS" and not masters[macro]["class"]:
                     masters[macro]["class"] = " ".join(words[1:])
                 elif macro and words[0] == "SIZE":
+                    masters[macro]["size"] = (float(words[1]), float(words[3]))
                     masters[macro]["area"] = float(words[1]) * float(words[3])
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
@@ -58,6 +59,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--hold-names", default="hold*", help="instance names of hold repair's buffers")
+    parser.add_argument("--spare-names", default="spare_*", help="instance names of spare cells")
     parser.add_argument("--max-slvt-pct", type=float, default=25.0)
     parser.add_argument("--max-hold-pct", type=float, default=8.0)
     args = parser.parse_args()
@@ -75,7 +77,10 @@ def main():
         print(f"FAIL cells {args.level}: {error}")
         return 1
 
-    # Macros, partitions, taps, fill and decap are not cells here.
+    # Macros, partitions, taps, fill and decap are not cells here. Spare cells are counted apart, so
+    # that the shares are those of the working logic.
+    spares = 0
+    spare_area = 0.0
     cells = 0
     slvt = 0
     area = 0.0
@@ -84,6 +89,10 @@ def main():
     for name, master in components:
         lef = masters[master]
         if not lef["class"].startswith("CORE") or lef["class"] in ("CORE SPACER", "CORE WELLTAP"):
+            continue
+        if fnmatch.fnmatchcase(name, args.spare_names):
+            spares += 1
+            spare_area += lef["area"]
             continue
         cells += 1
         area += lef["area"]
@@ -99,7 +108,7 @@ def main():
     slvt_pct = 100.0 * slvt / cells
     hold_pct = 100.0 * hold_area / area
     print(f"{args.level}: {cells} cells, {slvt} SLVT; cell area {area:.1f} um2, "
-          f"{hold_cells} hold buffers of {hold_area:.1f} um2")
+          f"{hold_cells} hold buffers of {hold_area:.1f} um2; besides these {spares} spare cells of {spare_area:.1f} um2")
     verdict = "PASS" if slvt_pct <= args.max_slvt_pct and hold_pct <= args.max_hold_pct else "FAIL"
     print(f"{verdict} cells {args.level}: SLVT {slvt_pct:.1f}% of cells (limit {args.max_slvt_pct:g}%), "
           f"hold buffers {hold_pct:.2f}% of cell area (limit {args.max_hold_pct:g}%)")

@@ -14,7 +14,7 @@ CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 CHECK_PARTITION_LEFS ?= $(foreach level,mru_slice mru_writeback,$(BUILD)/$(level)/place/$(level).lef)
 
 .PHONY: checks check-reset-rtl check-reset-synth check-reset-bad check-scan check-scan-bad-si \
-  check-scan-bad-se check-cells check-cells-bad report-late \
+  check-scan-bad-se check-scan-bad-off check-cells check-cells-bad report-late \
   $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-cells-$(level) report-late-$(level))
 
 checks: check-reset-rtl check-reset-synth check-scan check-cells report-late
@@ -83,8 +83,9 @@ check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 $(foreach level,$(CHECK_LEVELS),check-scan-$(level)): check-scan-%: $(CHECKS)/cells.v
 	$(call scan_commands,$*,$*,$(scan_netlists_$*))
 
-# A slice netlist with one flop's scan input cut, and one with a flop's scan enable tied low
-check-scan-bad-si check-scan-bad-se: check-scan-bad-%: $(CHECKS)/cells.v
+# A slice netlist with one flop's scan input cut, one with a flop's scan enable tied low, and one with
+# a plain flop on no chain
+check-scan-bad-si check-scan-bad-se check-scan-bad-off: check-scan-bad-%: $(CHECKS)/cells.v
 	mkdir -p $(CHECKS)/scan/bad
 	$(CHECK_PYTHON) checks/bad_inputs.py scan --pin $* $(scan_netlists_mru_slice) $(CHECKS)/scan/bad/mru_slice_$*.v
 	$(call scan_commands,bad_$*,mru_slice,$(CHECKS)/scan/bad/mru_slice_$*.v)
@@ -102,6 +103,30 @@ check-cells-mru_slice check-cells-mru_writeback: check-cells-%:
 	$(call cells_command,$*,$(call check_def,$*))
 check-cells-mru:
 	$(call cells_command,mru,$(call check_def,mru),$(CHECK_PARTITION_LEFS))
+
+# SPARE CELLS
+# The grade's spare modules: their share of cell area and how far the rows lie from them, over the
+# core of a partition and over the top's strips, with a map of every spare cell.
+SPARE_LEVELS := mru_slice mru_writeback mru
+SPARE_REGIONS_mru := $(shell sed -n 's/^export SPARE_REGIONS = //p' flow/mru_1200/config.mk)
+# $(1) level, $(2) DEF, $(3) LEF views of the partitions, $(4) map
+spares_command = $(CHECK_PYTHON) checks/spares.py --level $(1)$(CHECK_GRADE) --def $(2) $(foreach lef,$(CHECK_LEFS) $(3),--lef $(lef)) \
+  $(if $(SPARE_REGIONS_$(1)),--regions "$(SPARE_REGIONS_$(1))") --map $(4)
+
+.PHONY: check-spares check-spares-bad $(foreach level,$(SPARE_LEVELS),check-spares-$(level))
+check-spares: $(foreach level,$(SPARE_LEVELS),check-spares-$(level))
+check-spares-mru_slice check-spares-mru_writeback: check-spares-%:
+	mkdir -p $(CHECKS)/spares
+	$(call spares_command,$*,$(call check_def,$*),,$(CHECKS)/spares/$*.csv)
+check-spares-mru:
+	mkdir -p $(CHECKS)/spares
+	$(call spares_command,mru,$(call check_def,mru),$(CHECK_PARTITION_LEFS),$(CHECKS)/spares/mru.csv)
+
+# The slice with every other spare module taken out
+check-spares-bad:
+	mkdir -p $(CHECKS)/spares
+	$(CHECK_PYTHON) checks/bad_inputs.py spares $(call check_def,mru_slice) $(CHECKS)/spares/mru_slice_bad.def
+	$(call spares_command,mru_slice,$(CHECKS)/spares/mru_slice_bad.def,,$(CHECKS)/spares/mru_slice_bad.csv)
 
 check-cells-bad:
 	mkdir -p $(CHECKS)/cells

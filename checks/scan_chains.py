@@ -7,6 +7,8 @@ import sys
 from netlist import NetlistError, read_lef_directions, read_netlists
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
+# Every flip-flop of the library, scan or not: a plain flop can only be off the chains.
+FLOP = re.compile(r"^(ASYNC_)?S?DF\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\d+xp67)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\d+|INVxp\d+|CKINVDCx\d+(p\d+)?)_ASAP7_75t_(R|L|SL)$")
 
@@ -108,14 +110,14 @@ class Design:
             self.chains[name] = [self.trace(module, drivers, index) for index in range(len(outputs))]
         return self.chains[name]
 
-    # Scan flops of the module and of every lower level that has a netlist.
-    def scan_flops(self, name):
+    # Flip-flops of any master in the module and in every lower level that has a netlist.
+    def flops(self, name):
         flops = []
         for master, instance, pins in self.modules[name].instances:
-            if SCAN_FLOP.match(master):
+            if FLOP.match(master):
                 flops.append(instance)
             elif master in self.modules:
-                flops += [f"{instance}/{flop}" for flop in self.scan_flops(master)]
+                flops += [f"{instance}/{flop}" for flop in self.flops(master)]
         return flops
 
 
@@ -163,8 +165,8 @@ def main():
         print(f"FAIL scan chains {args.top}: {error}")
         return 1
 
-    # Every scan flop must be on exactly one chain.
-    flops = design.scan_flops(args.top)
+    # Every flop, of any master, must be on exactly one chain.
+    flops = design.flops(args.top)
     chained = [flop for chain in chains for flop in chain["flops"]]
     missing = sorted(set(flops) - set(chained))
     repeated = len(chained) - len(set(chained))
@@ -172,7 +174,7 @@ def main():
         with open(args.list, "w") as file:
             json.dump(chains, file, indent=1)
     if missing or repeated or len(chained) != len(set(flops)):
-        print(f"FAIL scan chains {args.top}: {len(flops)} scan flops, {len(set(chained))} on chains, "
+        print(f"FAIL scan chains {args.top}: {len(flops)} flops, {len(set(chained))} on chains, "
               f"{repeated} on more than one; not on a chain: {' '.join(missing[:5])}")
         return 1
     if len(chains) > 64:
@@ -180,7 +182,7 @@ def main():
         return 1
     if args.bench:
         write_bench(args.bench, design.modules[args.top], chains, args.clock)
-    print(f"traced {args.top}: {len(chains)} chains, {len(flops)} scan flops, "
+    print(f"traced {args.top}: {len(chains)} chains, {len(flops)} flops, "
           f"lengths {min(chain['length'] for chain in chains)} to {max(chain['length'] for chain in chains)}, "
           f"{sum(chain['inverted'] for chain in chains)} inverting")
     return 0

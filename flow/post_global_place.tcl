@@ -1,3 +1,7 @@
+# Spare modules go in ahead of the chains, so that their flops are stitched with the rest.
+if {[info exists ::env(SPARE_PITCH)]} {
+  source [file dirname [info script]]/spares.tcl
+}
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Ports are buffered only now, so that the scan ports, which are tied off until the chains are
