@@ -267,3 +267,4 @@ ci:
 	scripts/ci.sh
 
 include eco/eco.mk
+include eco/meco.mk

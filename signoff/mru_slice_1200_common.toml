@@ -1,0 +1,60 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/mru_slice_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mru_slice_1200_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "build/ram/fakeregfile_128x64_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "build/ram/fakeregfile_128x64_fast.lib" }
+model = ["model/fakeregfile_128x64.v"]
+
+# PORT BUDGETS
+# Shares of the top's port budgets, split by the floorplan's wire lengths. At 833 ps the slices
+# get 263 ps from the clock to their output pins and the writeback the rest of the period.
+[[timing.port]]
+name = ["in_data"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["hold_load", "start", "start_*", "core_reset"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = ["fill_*", "fabric_reset"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
