@@ -49,6 +49,7 @@ signoff-checks:
 signoff-checks-grade:
 	$(MAKE) --no-print-directory check-mru_slice_$(GRADE) check-mru_writeback_$(GRADE) check-mru_$(GRADE)
 	$(MAKE) --no-print-directory check-reset-synth CHECK_GRADE=_$(GRADE)
-	$(MAKE) --no-print-directory check-scan check-cells report-late report-clocks report-ram $(call final_checks,_$(GRADE))
+	$(MAKE) --no-print-directory check-scan check-cells check-spares report-late report-clocks report-ram \
+	  $(call final_checks,_$(GRADE))
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final CHECK_GRADE=_$(GRADE)
 	$(MAKE) --no-print-directory handoff-$(GRADE)

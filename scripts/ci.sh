@@ -54,6 +54,12 @@ step flow-mru_slice make --no-print-directory ci-flow place-mru_slice
 step synth make --no-print-directory synth-mru_writeback synth-mru synth-mru_slice_1200 synth-mru_writeback_1200 \
   synth-mru_1200
 
+# THE GRADE'S SLICE WITH ITS SPARES
+# Placed with its spare modules, whose flops must be on the chains, and held to the spare cells' area
+# and coverage.
+step flow-mru_slice_1200 make --no-print-directory place-mru_slice_1200 check-scan-mru_slice check-spares-mru_slice \
+  CHECK_GRADE=_1200
+
 # CONSTRAINTS AND TAPS
 step early-mru_slice signoff run signoff/mru_slice.toml --early build/mru_slice/place/mru_slice.def -j "$jobs" --out "$out/early-mru_slice"
 step early-mru_writeback signoff run signoff/mru_writeback.toml --early build/mru_writeback/synth/mru_writeback.v -j "$jobs" --out "$out/early-mru_writeback"

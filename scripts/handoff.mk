@@ -53,10 +53,10 @@ handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_database_$(1),
     $(foreach corner,$(HANDOFF_CORNERS),_$(handoff_view_$(corner)).lib))) \
   $(call handoff_flow_sdc_$(1),mru)
 
-# $(1) revision, $(2) level
+# $(1) revision, $(2) level. The grade's levels carry spare cells, and a map of them.
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(if $(filter 1200,$(1)),_spares.csv))
 
 # The libraries of a corner at a level: the top also reads its partitions' hand-off views.
 # $(1) revision, $(2) level, $(3) corner
@@ -152,6 +152,24 @@ $(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: scripts/handoff_sdc.tcl $(call handoff_datab
 	mv $$@.part $$@
 endef
 
+# SPARE-CELL MAPS
+# Instance, master and place of every spare cell, written by the spare check from the routed DEF.
+HANDOFF_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+HANDOFF_SPARE_REGIONS := $(shell sed -n 's/^export SPARE_REGIONS = //p' flow/mru_1200/config.mk)
+
+# $(1) level
+define handoff_spare_map
+$(HANDOFF)/1200/$(1)/$(1)_spares.csv: $(call handoff_final_1200,$(1)).def checks/spares.py
+	mkdir -p $$(@D) $$(dir $(call handoff_log,1200,$(1)))
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/spares.py --level $(1)_1200 --def $$< \
+	  $(foreach lef,$(HANDOFF_LEFS) $(if $(filter mru,$(1)),$(addsuffix .lef,$(foreach level,$(HANDOFF_PARTITIONS),$(call handoff_final_1200,$(level))))),--lef $(lef)) \
+	  $(if $(filter mru,$(1)),--regions "$(HANDOFF_SPARE_REGIONS)") --map $$@.part \
+	  > $(call handoff_log,1200,$(1))_spares.log 2>&1 || (tail -5 $(call handoff_log,1200,$(1))_spares.log; exit 1)
+	mv $$@.part $$@
+endef
+
 # MANIFEST
 # $(1) revision, $(2) level
 define handoff_manifest
@@ -164,6 +182,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(HANDOFF_REVISIO
   $(eval $(call handoff_manifest,$(HANDOFF_REVISION),$(level))) \
   $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(HANDOFF_REVISION),$(level),$(mode)))))
 $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition_views,$(HANDOFF_REVISION),$(level))))
+$(if $(filter 1200,$(HANDOFF_REVISION)),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spare_map,$(level)))))
 $(eval $(call handoff_top_lef,$(HANDOFF_REVISION)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_lib,$(HANDOFF_REVISION),$(corner))))
 endif
