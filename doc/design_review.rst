@@ -276,3 +276,62 @@ limits.
      - A grade-only change would enter through a parameter or files that only the grade reads. None was
        needed: the RTL is unchanged for both grades.
      - the 1.1 GHz record checks; the RTL's last change is older than release 1.1
+
+Spare cells and metal-only ECO
+------------------------------
+
+These cases were raised against the plan's section on spare cells and the metal-only ECO rehearsal of the
+1.2 GHz grade, with the rest of the plan at release 1.2, looking for faults in ordinary operation, at
+limits and mode changes, and against the budgets. Refs S1 to S5 were taken by the first review, so these
+are M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The drill was to act on an input that the specification leaves reserved. There is none: packet data
+       bits other than the mode bit are ignored and randomized by the testbench, as are later headers and
+       idle beats, so a drill keyed on them fires in about half the packets, and the slices see no packet
+       flag at all.
+     - high
+     - The drill is a functional change, given as a patch of a copy of the RTL and of the model, from
+       which the testbench takes its expectations. The testbench file is not edited.
+     - the rehearsal configurations' bench, gate simulation, coverage and mutant checks (run meco-1)
+   * - M2
+     - Spare flops hung on the nearest leaf of a tree that is built after stitching stay off every chain,
+       and a scan check that counts only scan masters still passes. Most partition leaves sit behind stage
+       clock gates, so a spare flop there clocks only with its stage.
+     - high
+     - Spare flops are scan flops on the ungated core clock, placed before stitching and the tree, so they
+       are tree sinks and on the chains. The scan check fails on a flop of any master on no chain.
+     - the grade's scan check and scan shift simulation, CI's placement of the grade's slice, and
+       ``check-scan-bad-off`` (a plain flop off the chains fails the check)
+   * - M3
+     - A 15 um grid over all of the top's own rows needs 45 to 50 modules, about 9% of its cell area, and
+       their flops would move the mean clock arrival from which every top port budget counts.
+     - high
+     - The top's spares are gate-only modules over the ingress and fill side and along the east strip, with
+       the coverage rule stated for those strips. The top's ports are timed again with them in.
+     - the grade's top sign-off and flat timing, and the spare counts in run spares-1
+   * - M4
+     - An ECO proof that compares instances, masters, places and the netlist by the project's own script
+       copies what sign-off's frozen and equivalence checks judge.
+     - high
+     - The rehearsal configurations carry a ``[frozen]`` table (start at the grade's signed-off layout, keep
+       base layers, clock tree, pins, pin order and outline) and name the resynthesized patched netlist as
+       ``files.synth``. The project writes no check of either.
+     - the rehearsal configurations' frozen and equivalence checks (run meco-1)
+   * - M5
+     - Synthesis maps a patch to the full library (AND-OR and plain flops) while the spares hold a fixed
+       mix, so mapping by function finds nothing. Spares cannot be resized, and a small spare driving a
+       long net breaks the 75 ps slew limit.
+     - medium
+     - The patch is synthesized with only the spares' functions. A spare output with loads over 20 um away
+       takes its module's buffer, and slew on every changed net is read before sign-off.
+     - run meco-1 (the patch's cells against the spares used) and the rehearsal's electrical check

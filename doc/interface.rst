@@ -476,3 +476,32 @@ fixed on the ``core_clk`` ports, so the chip's neighbours need no change. Only t
 period. A line's pointer planes are four beats on the fill link, so a line every four ``core_clk`` cycles
 keeps the link busy 88% of the time at 1.364 GHz, and ``fabric_clk`` rises with the core clock for that
 reason. The rate and latency figures above hold at both grades.
+
+ECO drill
+---------
+
+The metal-only ECO flow of the 1.2 GHz grade is rehearsed on a drill. The drill is not a product change,
+and no released netlist of either grade carries it. It exists only in a patched copy of the RTL and the
+model (``eco/drill/drill.patch``), which ``make meco`` builds and signs off on the grade's routed layouts.
+It changes two outputs and keeps every port, the latency and the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Drilled behaviour
+   * - Color output, resolved lines
+     - In every resolved pixel of lane 0 of each slice (pixels 0, 4, 8 and 12 of an input beat), red bit 0
+       is set when the samples 0 and 1 both select fragments whose red bit 7 is set. Otherwise the pixel is
+       the rounded average given under Resolve mode.
+   * - Mask output
+     - ``mask_out_grew`` is also set for a save line whose pixel 0 has a count code of 3 (four fragments).
+
+The slice takes the red bits of lane 0's samples 0 and 1 in c3 into a register of its own and ORs the
+result into bit 0 of the four output groups in c4. The writeback keeps pixel 0's count code from beat 0 of
+each line in a register, which beat 3 reads when it loads the mask output. Save lines, the pointer output
+and the resolved pixels of the other lanes are unchanged.
+
+The testbench is not edited for the drill. Its expectations come from the model, and the drill's patch
+changes the model to match, so the random and directed tests of the testbench see the drilled outputs in
+every line that they reach.

@@ -835,3 +835,134 @@ Static drop scales with current, so we estimated each level at 1.09 times its re
 0.44% VDD and 0.53% VSS, the writeback 0.71% and 0.70%, the top 0.82% and 0.94% at the signed-off offset,
 and 1.08% VSS and 1.09% VDD at the worst offsets of the bump pattern, all under their limits. The sign-off
 figures of each level are in the run record signoff-1200.
+
+Spare cells and metal-only ECO
+------------------------------
+
+The 1.2 GHz grade has not taped out, so its base layers take spare cells, and a metal-only ECO flow is
+rehearsed on its signed-off layouts before it does. The 1.1 GHz levels carry no spares: a change to A0 or
+B0 needs new base layers, and both stay as released.
+
+Spare modules
+~~~~~~~~~~~~~
+
+A module is one fixed mix of RVT cells, chosen from what synthesis of a small patch needs. Its gate inputs
+are tied low by the module's own tie cell and its outputs stay open. Each row below is one cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Width (um)
+     - Partitions
+     - Top
+   * - ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``
+     - 1.026
+     - yes
+     - yes
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1.296
+     - yes
+     - yes
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 2.592
+     - yes
+     - yes
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 0.324
+     - yes
+     - yes
+   * - two ``SDFHx1``, the scan flop that the partitions' registers become
+     - 2.700
+     - yes
+     - no
+   * - Area of a module
+     - 
+     - 2.143 um2
+     - 1.414 um2
+
+The spare flops take D from the tie-low cell, ``SE`` from ``scan_en`` and the ungated ``core_clk``. They are
+sinks of the clock tree and are stitched into the chains with every other flop, so full scan holds and an
+ECO that uses one adds no unscanned register. In functional mode they hold 0. Behind a clock gate of their
+own, with its functional enable tied low and its test enable on ``scan_en``, they would cost no clock power,
+but sign-off's timing then saw them unclocked in both modes and its equivalence check could not decide
+their next state (run spares-1). On the ungated clock the 46 to 48 spare flops of a partition add under
+2% to its clock sinks.
+
+Grid and coverage
+~~~~~~~~~~~~~~~~~
+
+The rule is that every point of a partition's rows lies within 15 um (Manhattan) of a module's outline.
+Modules sit on a staggered grid: rows 15 um apart, points 30 um apart along a row, every other row offset
+by 15 um. Each point covers a diamond of radius 15 um, and this lattice tiles the plane with such diamonds,
+one module for every 450 um2 of core. The grid is fitted to the core, points move out of a RAM's keep-out
+to the nearer side, and each module is placed on legal sites of three adjacent rows (two at the top), FIRM,
+after global placement and before scan stitching and the clock tree. Repair, resizing, Vt recovery, hold
+buffering and filler insertion leave the modules' gates and ties alone (``dont_touch``). The flops stay
+free, since the tree builder stops on a sink that may not be touched, and nothing sizes them in practice.
+
+At the top, the own logic sits in strips: the west strip holds the ingress and the fill side, the east
+strip the stream outputs and credit inputs, and the channels between the partitions hold pipeline
+registers. Covering every strip within 15 um would take 45 to 50 modules, about 9% of the top's cell area,
+and their flops would move the mean clock arrival from which every top port budget counts. The top's rule is
+therefore stated for two strips: the west strip from y = 90 to 176 um, where the ingress and the fill side
+are, and the whole east strip. Each is narrower than 15 um and takes one column of gate-only modules down its
+middle, spaced so that the strip's corners too are within 15 um. The channels and the rest of the west
+strip, which hold port buffers and pipeline registers, are not covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Modules
+     - Spare cells
+     - Spare area
+     - Share of cell area
+     - Farthest row point
+   * - ``mru_slice_1200``
+     - 23
+     - 391
+     - 49.3 um2
+     - 1.66%
+     - 12.3 um
+   * - ``mru_writeback_1200``
+     - 24
+     - 408
+     - 51.4 um2
+     - 2.27%
+     - 12.2 um
+   * - ``mru_1200`` (its two strips)
+     - 15
+     - 225
+     - 21.2 um2
+     - 2.6%
+     - 14.3 um
+
+The share is of the level's routed standard-cell area with the spares in, against the 1.5 to 3% that
+the rule allows. ``make check-spares`` measures both figures on a layout and writes the map of every
+spare cell, which the grade's hand-off views carry. The project's cell check counts spares apart: they are
+not hold buffers, and the shares of SLVT cells and hold buffers are of the other cells.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO works on a level's signed-off routed database. The changed RTL and the model's changed
+expectations are a patch in ``eco/``, which make applies to a copy. The patched RTL is synthesized whole,
+as the reference for sign-off's equivalence check, and the new logic alone is synthesized from the spare
+modules' functions. A cut file names, for each port of the new logic, the net of the signed-off netlist
+that it stands for: a port (after its input buffer), a register's ``QN``, or a register's ``D`` (its next
+state before the change as an input, after it as an output).
+
+The ECO script maps each patch cell to the free spare of its function with the least distance to its
+connections, a patch flop to a spare ``SDFHx1``, which keeps its clock and its place on the chain. A
+register's output is taken after a buffer that it already drives where that buffer is nearer. A spare
+output with loads over 20 um away takes its module's buffer, since spares cannot be resized. Only
+connectivity is edited, the touched nets lose their wires, and the router takes them up incrementally.
+No instance is added, removed, moved, resized or re-mastered, fill and taps included, and the clock tree's
+cells and sinks stay as they are. Slew and slack on every changed net are reported before sign-off.
+
+One slice ECO serves all four placements. The top's netlist and layout stay as they are, and the top is
+signed off again with the changed partitions' views and a GDS merged with theirs. Sign-off's own frozen
+and equivalence checks are the proof, through the configurations ``mru_slice_1200_meco``,
+``mru_writeback_1200_meco`` and ``mru_1200_meco``. The drill that rehearses the flow is described in the
+interface note (section ECO drill), and ``make meco`` rebuilds and signs it off.
