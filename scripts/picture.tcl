@@ -23,6 +23,10 @@ foreach kind {Signal Clock} {
   gui::set_display_controls "Nets/$kind" visible false
 }
 gui::set_display_controls "Instances/Physical/*" visible false
+# Instances that HIGHLIGHT names (a pattern, such as spare_*) stand out in the first highlight colour.
+if {[info exists ::env(HIGHLIGHT)]} {
+  select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+}
 # The whole die unless AREA (x0 y0 x1 y1, in microns) names a part. The longer side gets 480 pixels.
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
