@@ -357,3 +357,29 @@ under B0's rules from the start.
 
 ``make handoff-1200`` writes the grade's views into ``build/handoff/1200/LEVEL/`` under the same names as
 above, from ``build/LEVEL_1200/`` and the constraints ``constraints/LEVEL_1200_MODE.sdc``.
+Its hand-off views add ``LEVEL_spares.csv`` at each level, the map of every spare cell (instance, master,
+and the lower left corner in um), which the spare check writes from the routed DEF.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Only the 1.2 GHz grade carries spare cells. The 1.1 GHz levels have none, so any change to A0 or B0 needs new
+base layers. In each partition of the grade, spare modules of 17 RVT cells (inverters and buffers in two
+drives, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2, two scan flops and their tie cells) sit
+within 15 um of every point of the rows. The top has 15 gate-only modules in its west strip (ingress and
+fill side) and along its east strip (stream outputs and credit inputs). The plan's section on spare cells
+gives the grid and the figures.
+
+A metal-only change is made as the rehearsal of release 1.3 made it (``make meco``):
+
+- The change is a patch of a copy of the RTL and the model in ``eco/``, with a cut file a partition that
+  names the nets of the signed-off netlist on which the new logic starts and ends.
+- The new logic is synthesized from the spare cells' functions alone. ``eco/meco.tcl`` maps it onto the
+  nearest free spares, edits connectivity and routes the touched nets again, on a copy of the partition's
+  signed-off database. A spare flop that is used keeps its clock and its place on its scan chain.
+- No instance is added, removed, moved or resized, fill and tap cells included, so every layer below the
+  first metal stays. The router may change wiring on every metal and via layer of the partition, M1 (pin
+  access) to M6 and V1 to V5, and in the rehearsal it used all of them. The top's layout is unchanged,
+  and only its GDS is merged again with the changed partitions.
+- One slice change serves all four slice placements. The partitions' views change, so the top is timed and
+  signed off again with them.

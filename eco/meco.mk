@@ -89,7 +89,7 @@ $(foreach level,$(MECO_PARTITIONS),$(eval meco-$(level): $(call meco_final,$(lev
 $(call meco_final,mru_1200)/mru_1200.gds: $(call final,mru_1200)/mru_1200.def \
     $(foreach level,$(MECO_PARTITIONS),$(call meco_final,$(level))/$(level).gds)
 	rm -rf $(addprefix $(call meco,mru_1200)/,results logs reports objects final partitions)
-	mkdir -p $(call meco_results,mru_1200) $(MECO_VIEWS)
+	mkdir -p $(call meco_results,mru_1200) $(call meco,mru_1200)/logs/asap7/mru_1200/meco $(MECO_VIEWS)
 	$(foreach level,$(MECO_PARTITIONS),ln -sfn $(call meco,$(level)) $(MECO_VIEWS)/$(level);)
 	$(foreach kind,odb v spef def,cp $(call results,mru_1200)/6_final.$(kind) $(call meco_results,mru_1200)/;)
 	$(call meco_flow,mru_1200) do-gds > $(call meco,mru_1200)/final.log 2>&1 \
@@ -97,6 +97,25 @@ $(call meco_final,mru_1200)/mru_1200.gds: $(call final,mru_1200)/mru_1200.def \
 	mkdir -p $(@D)
 	$(foreach kind,odb v spef def gds,cp $(call meco_results,mru_1200)/6_final.$(kind) $(@D)/mru_1200.$(kind);)
 meco-mru_1200: $(call meco_final,mru_1200)/mru_1200.gds
+
+# THE TOP UNCHANGED
+# Sign-off refuses a [frozen] start that equals the final layout, so the top's frozen check cannot run
+# (signoff/pending). This stands in: the rehearsal's top DEF and netlist equal the grade's byte for byte.
+# $(1) DEF and netlist without suffix, to compare with the grade's
+meco_top_compare = for kind in def v; do cmp -s $(call final,mru_1200)/mru_1200.$$kind $(1).$$kind \
+  || { echo "FAIL meco top: $(1).$$kind differs from the grade's"; exit 1; }; done; \
+  echo "PASS meco top: the rehearsal's top DEF and netlist are the grade's, byte for byte"
+
+.PHONY: check-meco-top check-meco-top-bad
+check-meco-top: $(call meco_final,mru_1200)/mru_1200.gds
+	@$(call meco_top_compare,$(call meco_final,mru_1200)/mru_1200)
+
+# A copy with one component moved by one site
+check-meco-top-bad: $(call meco_final,mru_1200)/mru_1200.gds
+	mkdir -p $(BUILD)/meco/bad
+	cp $(call meco_final,mru_1200)/mru_1200.v $(BUILD)/meco/bad/mru_1200.v
+	sed '0,/+ PLACED ( \([0-9]*\)/s//+ PLACED ( 1\1/' $(call meco_final,mru_1200)/mru_1200.def > $(BUILD)/meco/bad/mru_1200.def
+	@$(call meco_top_compare,$(BUILD)/meco/bad/mru_1200)
 
 # SIGN-OFF OF THE REHEARSAL
 # The partitions first, since the top's run needs theirs.
@@ -111,5 +130,6 @@ meco:
 	for level in $(MECO_LEVELS); do \
 	  signoff run signoff/$${level}_meco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) --no-print-directory check-meco-top || failed="$$failed top-unchanged"; \
 	if [ -n "$$failed" ]; then echo "FAIL meco:$$failed"; exit 1; fi; \
-	echo "PASS meco: the rehearsal signed off at every level of the grade"
+	echo "DONE meco: no configuration failed; each run's last line gives its verdict"

@@ -127,3 +127,7 @@ release-1.2,mru_b0,signoff,0.0,0.0,10.5,,0,706.3,7119,81.3
 release-1.2,mru_slice_1200,signoff,0.0,0.0,7.8,,0,2907.3,19850,59.5
 release-1.2,mru_writeback_1200,signoff,0.0,0.0,8.6,,0,2203.9,16404,58.4
 release-1.2,mru_1200,signoff,0.0,0.0,12.0,,0,779.9,7695,81.5
+spares-1b,mru_writeback_1200,signoff,0.0,0.0,11.9,,0,2275.7,17132,59.9
+spares-1d,mru_slice_1200,signoff,0.0,0.0,6.6,,0,2963.9,19226,60.5
+spares-1d,mru_writeback_1200,signoff,0.0,0.0,6.9,,0,2267.9,17015,59.7
+spares-1d,mru_1200,signoff,0.0,0.0,6.9,,0,828.0,7938,81.7

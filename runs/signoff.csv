@@ -20,19 +20,19 @@ mru_1200,bench_cycles,2120
 mru_1200,bench_first_beat_latency_cycles,9
 mru_1200,bench_resolve_cycles_per_line,4
 mru_1200,bench_save_cycles_per_line,4
-mru_1200,cell_area_um2,779.884
+mru_1200,cell_area_um2,828.013
 mru_1200,core_area_um2,35299.7
 mru_1200,die_area_um2,36017.6
 mru_1200,excepted_endpoints,72
 mru_1200,exceptions,8
-mru_1200,hold_slack_ns,0.012034
+mru_1200,hold_slack_ns,0.006879
 mru_1200,max_delays_ns,0.733
 mru_1200,period_ns,0.833
-mru_1200,power_mw,130.667
-mru_1200,setup_slack_ns,0.004821
+mru_1200,power_mw,132.643
+mru_1200,setup_slack_ns,0.020229
 mru_1200,synth_cells,1221
 mru_1200,timed_endpoints,16578
-mru_1200,wire_length_um,99911.7
+mru_1200,wire_length_um,100195
 mru_b0,bench_cycles,2120
 mru_b0,bench_first_beat_latency_cycles,9
 mru_b0,bench_resolve_cycles_per_line,4
@@ -70,18 +70,18 @@ mru_slice_1200,bench_cycles,2120
 mru_slice_1200,bench_first_beat_latency_cycles,9
 mru_slice_1200,bench_resolve_cycles_per_line,4
 mru_slice_1200,bench_save_cycles_per_line,4
-mru_slice_1200,cell_area_um2,2907.32
+mru_slice_1200,cell_area_um2,2963.85
 mru_slice_1200,core_area_um2,5405.33
 mru_slice_1200,die_area_um2,5633.56
 mru_slice_1200,excepted_endpoints,0
 mru_slice_1200,exceptions,2
-mru_slice_1200,hold_slack_ns,0.007829
+mru_slice_1200,hold_slack_ns,0.006625
 mru_slice_1200,period_ns,0.833
-mru_slice_1200,power_mw,24.6825
-mru_slice_1200,setup_slack_ns,0.024195
+mru_slice_1200,power_mw,25.0998
+mru_slice_1200,setup_slack_ns,0.026934
 mru_slice_1200,synth_cells,11834
-mru_slice_1200,timed_endpoints,15934
-mru_slice_1200,wire_length_um,121897
+mru_slice_1200,timed_endpoints,16026
+mru_slice_1200,wire_length_um,124648
 mru_slice_b0,bench_cycles,2120
 mru_slice_b0,bench_first_beat_latency_cycles,9
 mru_slice_b0,bench_resolve_cycles_per_line,4
@@ -118,18 +118,18 @@ mru_writeback_1200,bench_cycles,2120
 mru_writeback_1200,bench_first_beat_latency_cycles,9
 mru_writeback_1200,bench_resolve_cycles_per_line,4
 mru_writeback_1200,bench_save_cycles_per_line,4
-mru_writeback_1200,cell_area_um2,2203.91
+mru_writeback_1200,cell_area_um2,2267.88
 mru_writeback_1200,core_area_um2,4818.4
 mru_writeback_1200,die_area_um2,5323.01
 mru_writeback_1200,excepted_endpoints,0
 mru_writeback_1200,exceptions,2
-mru_writeback_1200,hold_slack_ns,0.008583
+mru_writeback_1200,hold_slack_ns,0.006937
 mru_writeback_1200,period_ns,0.833
-mru_writeback_1200,power_mw,25.7371
-mru_writeback_1200,setup_slack_ns,0.031254
+mru_writeback_1200,power_mw,25.9443
+mru_writeback_1200,setup_slack_ns,0.008475
 mru_writeback_1200,synth_cells,7468
-mru_writeback_1200,timed_endpoints,17920
-mru_writeback_1200,wire_length_um,131635
+mru_writeback_1200,timed_endpoints,18016
+mru_writeback_1200,wire_length_um,134639
 mru_writeback_b0,bench_cycles,2120
 mru_writeback_b0,bench_first_beat_latency_cycles,9
 mru_writeback_b0,bench_resolve_cycles_per_line,4
