@@ -33,6 +33,23 @@ mru_1200,setup_slack_ns,0.020229
 mru_1200,synth_cells,1221
 mru_1200,timed_endpoints,16578
 mru_1200,wire_length_um,100195
+mru_1200_meco,bench_cycles,2120
+mru_1200_meco,bench_first_beat_latency_cycles,9
+mru_1200_meco,bench_resolve_cycles_per_line,4
+mru_1200_meco,bench_save_cycles_per_line,4
+mru_1200_meco,cell_area_um2,828.013
+mru_1200_meco,core_area_um2,35299.7
+mru_1200_meco,die_area_um2,36017.6
+mru_1200_meco,excepted_endpoints,72
+mru_1200_meco,exceptions,8
+mru_1200_meco,hold_slack_ns,0.006879
+mru_1200_meco,max_delays_ns,0.733
+mru_1200_meco,period_ns,0.833
+mru_1200_meco,power_mw,132.678
+mru_1200_meco,setup_slack_ns,0.020229
+mru_1200_meco,synth_cells,1221
+mru_1200_meco,timed_endpoints,16578
+mru_1200_meco,wire_length_um,100195
 mru_b0,bench_cycles,2120
 mru_b0,bench_first_beat_latency_cycles,9
 mru_b0,bench_resolve_cycles_per_line,4
@@ -82,6 +99,22 @@ mru_slice_1200,setup_slack_ns,0.026934
 mru_slice_1200,synth_cells,11834
 mru_slice_1200,timed_endpoints,16026
 mru_slice_1200,wire_length_um,124648
+mru_slice_1200_meco,bench_cycles,2120
+mru_slice_1200_meco,bench_first_beat_latency_cycles,9
+mru_slice_1200_meco,bench_resolve_cycles_per_line,4
+mru_slice_1200_meco,bench_save_cycles_per_line,4
+mru_slice_1200_meco,cell_area_um2,2963.85
+mru_slice_1200_meco,core_area_um2,5405.33
+mru_slice_1200_meco,die_area_um2,5633.56
+mru_slice_1200_meco,excepted_endpoints,0
+mru_slice_1200_meco,exceptions,2
+mru_slice_1200_meco,hold_slack_ns,0.006625
+mru_slice_1200_meco,period_ns,0.833
+mru_slice_1200_meco,power_mw,25.1073
+mru_slice_1200_meco,setup_slack_ns,0.026935
+mru_slice_1200_meco,synth_cells,11812
+mru_slice_1200_meco,timed_endpoints,16028
+mru_slice_1200_meco,wire_length_um,124827
 mru_slice_b0,bench_cycles,2120
 mru_slice_b0,bench_first_beat_latency_cycles,9
 mru_slice_b0,bench_resolve_cycles_per_line,4
@@ -130,6 +163,22 @@ mru_writeback_1200,setup_slack_ns,0.008475
 mru_writeback_1200,synth_cells,7468
 mru_writeback_1200,timed_endpoints,18016
 mru_writeback_1200,wire_length_um,134639
+mru_writeback_1200_meco,bench_cycles,2120
+mru_writeback_1200_meco,bench_first_beat_latency_cycles,9
+mru_writeback_1200_meco,bench_resolve_cycles_per_line,4
+mru_writeback_1200_meco,bench_save_cycles_per_line,4
+mru_writeback_1200_meco,cell_area_um2,2267.88
+mru_writeback_1200_meco,core_area_um2,4818.4
+mru_writeback_1200_meco,die_area_um2,5323.01
+mru_writeback_1200_meco,excepted_endpoints,0
+mru_writeback_1200_meco,exceptions,2
+mru_writeback_1200_meco,hold_slack_ns,0.006936
+mru_writeback_1200_meco,period_ns,0.833
+mru_writeback_1200_meco,power_mw,25.9502
+mru_writeback_1200_meco,setup_slack_ns,0.00764
+mru_writeback_1200_meco,synth_cells,7459
+mru_writeback_1200_meco,timed_endpoints,18018
+mru_writeback_1200_meco,wire_length_um,134890
 mru_writeback_b0,bench_cycles,2120
 mru_writeback_b0,bench_first_beat_latency_cycles,9
 mru_writeback_b0,bench_resolve_cycles_per_line,4
