@@ -131,3 +131,9 @@ spares-1b,mru_writeback_1200,signoff,0.0,0.0,11.9,,0,2275.7,17132,59.9
 spares-1d,mru_slice_1200,signoff,0.0,0.0,6.6,,0,2963.9,19226,60.5
 spares-1d,mru_writeback_1200,signoff,0.0,0.0,6.9,,0,2267.9,17015,59.7
 spares-1d,mru_1200,signoff,0.0,0.0,6.9,,0,828.0,7938,81.7
+meco-1,mru_slice_1200_meco,signoff,0.0,0.0,6.6,,0,2963.9,19226,60.5
+meco-1,mru_writeback_1200_meco,signoff,0.0,0.0,6.9,,0,2267.9,17015,59.7
+meco-1,mru_1200_meco,signoff,0.0,0.0,6.9,,0,828.0,7938,81.7
+release-1.3,mru_slice_1200,signoff,0.0,0.0,6.6,,0,2963.9,19226,60.5
+release-1.3,mru_writeback_1200,signoff,0.0,0.0,6.9,,0,2267.9,17015,59.7
+release-1.3,mru_1200,signoff,0.0,0.0,6.9,,0,828.0,7938,81.7
