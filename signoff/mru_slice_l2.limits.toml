@@ -1,0 +1,35 @@
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+[limits]
+ir_drop_pct = 0.8
+
+[timing]
+max_slew_ns = 0.075
+max_delay_ns = 0.8
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.027]
