@@ -963,6 +963,10 @@ cells and sinks stay as they are. Slew and slack on every changed net are report
 
 One slice ECO serves all four placements. The top's netlist and layout stay as they are, and the top is
 signed off again with the changed partitions' views and a GDS merged with theirs. Sign-off's own frozen
-and equivalence checks are the proof, through the configurations ``mru_slice_1200_meco``,
-``mru_writeback_1200_meco`` and ``mru_1200_meco``. The drill that rehearses the flow is described in the
+and equivalence checks are the proof for the changed partitions, through the configurations
+``mru_slice_1200_meco`` and ``mru_writeback_1200_meco``; ``mru_1200_meco`` signs off the top with their
+views. A level that a metal-only change leaves untouched carries no ``[frozen]`` table: its start would be
+its final layout, with nothing to judge, and sign-off refuses such a start as a comparison of a layout with
+itself. Its sameness is the project's byte comparison instead (``make check-meco-top``: the rehearsal's top
+DEF and netlist against the grade's). The drill that rehearses the flow is described in the
 interface note (section ECO drill), and ``make meco`` rebuilds and signs it off.

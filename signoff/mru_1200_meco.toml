@@ -19,9 +19,7 @@ lef = "build/mru_writeback_1200/meco/final/mru_writeback_1200.lef"
 gds = "build/mru_writeback_1200/meco/final/mru_writeback_1200.gds"
 lib = { slow = "build/mru_writeback_1200/meco/final/mru_writeback_1200_slow.lib", typical = "build/mru_writeback_1200/meco/final/mru_writeback_1200_typical.lib", fast = "build/mru_writeback_1200/meco/final/mru_writeback_1200_fast.lib" }
 
-# FROZEN
-# A metal-only change: every cell of the signed-off layout, fill and taps included, stays where it
-# is, and the clock tree, pins and outline stay as they are.
-[frozen]
-start = "build/mru_1200/final/mru_1200.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+# UNCHANGED LAYOUT
+# The rehearsal changes only the partitions, so the top's layout is the grade's, byte for byte, and
+# carries no [frozen] table: a frozen start equal to the final layout would have nothing to judge.
+# make check-meco-top compares the two; the top is signed off here with the changed partitions' views.
