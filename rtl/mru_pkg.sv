@@ -16,8 +16,13 @@ package mru_pkg;
   localparam int SLICE_COUNT_BITS = 8;
   localparam int MASK_BITS = 128;
 
-  // Resolve lanes per slice: 4 or 2 (3 would also need two cycles a beat)
+  // Resolve lanes per slice: 4 or 2 (3 would also need two cycles a beat). A build sets 2 by the
+  // define MRU_RESOLVE_LANES (the two-lane derivative); without it every build takes 4.
+`ifdef MRU_RESOLVE_LANES
+  localparam int RESOLVE_LANES = `MRU_RESOLVE_LANES;
+`else
   localparam int RESOLVE_LANES = 4;
+`endif
 
   // HEADER
   localparam int ADDR_BITS = 32;
