@@ -34,11 +34,19 @@ set_thread_count $threads
 # DESIGN
 # The two partitions are hardened apart, so the top sees them as black boxes.
 # Modules below the level are found by name in the RTL folder.
+# RTL_DEFINES (NAME=VALUE words) sets a build's defines, such as the two-lane derivative's lane count;
+# without it the released levels are read exactly as before.
 set rtl_files [list $rtl_dir/mru_pkg.sv $rtl_dir/$level.sv]
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
 if {$level eq "mru"} {
-  read_rtl -top mru -library_dir $rtl_dir -blackbox mru_slice -blackbox mru_writeback $rtl_files
+  read_rtl -top mru -library_dir $rtl_dir -blackbox mru_slice -blackbox mru_writeback {*}$defines $rtl_files
 } else {
-  read_rtl -top $level -library_dir $rtl_dir $rtl_files
+  read_rtl -top $level -library_dir $rtl_dir {*}$defines $rtl_files
 }
 
 # Registers keep their RTL names and stay where they are equal or constant, so that the register

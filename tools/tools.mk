@@ -22,7 +22,7 @@ FAST_LIBS := $(call corner_libs,FF)
 define synthesis_rule
 $(BUILD)/$(1)/synth/$(call design,$(1)).v: $(RTL_FILES) $$(SDC_$(1)) $$(SDC_DEPS_$(1)) tools/synth.tcl
 	mkdir -p $$(@D)
-	cd $$(@D) && FLOW_HOME=$(FLOW_HOME) $(GATESYN) --run-record run.json $(ROOT)/tools/synth.tcl \
+	cd $$(@D) && FLOW_HOME=$(FLOW_HOME) RTL_DEFINES="$(RTL_DEFINES_$(1))" $(GATESYN) --run-record run.json $(ROOT)/tools/synth.tcl \
 	  $(call design,$(1)) $(abspath $(RTL_DIR)) $$(abspath $$(SDC_$(1))) $$(abspath $$(@D)) $(THREADS) \
 	  > synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 	@grep -E "FLOW-040" $$(@D)/synth.log
