@@ -5,11 +5,18 @@ LEVELS := mru_slice mru_writeback mru
 # The 1.2 GHz grade: the same designs, laid out in levels of their own.
 GRADE := 1200
 GRADE_LEVELS := $(addsuffix _$(GRADE),$(LEVELS))
-ALL_LEVELS := $(LEVELS) $(GRADE_LEVELS)
+# The two-lane derivative: a slice and a top of its own, built with two resolve lanes, and the
+# released B0 writeback.
+DERIVATIVE := l2
+DERIVATIVE_LEVELS := mru_slice_$(DERIVATIVE) mru_$(DERIVATIVE)
+ALL_LEVELS := $(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_LEVELS)
+TOPS := mru mru_$(GRADE) mru_$(DERIVATIVE)
 THREADS ?= 4
 # $(1) level: its design, and the suffix of its grade
-design = $(patsubst %_$(GRADE),%,$(1))
+design = $(patsubst %_$(DERIVATIVE),%,$(patsubst %_$(GRADE),%,$(1)))
 grade_suffix = $(if $(filter $(GRADE_LEVELS),$(1)),_$(GRADE))
+# Defines of a level's RTL
+$(foreach level,$(DERIVATIVE_LEVELS),$(eval RTL_DEFINES_$(level) := MRU_RESOLVE_LANES=2))
 
 RTL_DIR ?= rtl
 RTL_FILES := $(wildcard $(RTL_DIR)/*.sv)
@@ -23,6 +30,10 @@ CLOCKS_mru := core_clk fabric_clk
 $(foreach level,$(LEVELS),$(eval SDC_$(level)_$(GRADE) ?= constraints/$(level)_$(GRADE).sdc) \
   $(eval SDC_DEPS_$(level)_$(GRADE) := $(wildcard constraints/$(level)_$(GRADE)_*.sdc)) \
   $(eval CLOCKS_$(level)_$(GRADE) := $(CLOCKS_$(level))))
+# The derivative's flow SDCs source the 1.1 GHz ones.
+$(foreach level,mru_slice mru,$(eval SDC_$(level)_$(DERIVATIVE) ?= constraints/$(level)_$(DERIVATIVE).sdc) \
+  $(eval SDC_DEPS_$(level)_$(DERIVATIVE) := $(SDC_$(level)) $(wildcard constraints/$(level)_common.sdc constraints/$(level)_ports.sdc)) \
+  $(eval CLOCKS_$(level)_$(DERIVATIVE) := $(CLOCKS_$(level))))
 
 # The platform's list, flops and clock gates held to RVT, and DFFHQx4, which has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
@@ -59,7 +70,7 @@ orfs = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)
 
 .PHONY: FORCE all synth place picture picture-final ci-flow $(foreach level,$(ALL_LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) report-$(level)) \
   $(foreach level,$(ALL_PARTITIONS),cts-$(level) groute-$(level) route-$(level) gds-$(level) views-$(level) report-final-$(level)) \
-  $(foreach top,mru mru_$(GRADE),cts-$(top) groute-$(top) route-$(top) gds-$(top) report-final-$(top) picture-final-$(top))
+  $(foreach top,$(TOPS),cts-$(top) groute-$(top) route-$(top) gds-$(top) report-final-$(top) picture-final-$(top))
 all: place $(foreach level,mru_slice mru_writeback,views-$(level))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -117,13 +128,16 @@ $(foreach level,$(ALL_LEVELS),$(eval floorplan-$(level): $(call results,$(level)
 # that partition's flow.
 PARTITIONS := mru_slice mru_writeback
 GRADE_PARTITIONS := $(addsuffix _$(GRADE),$(PARTITIONS))
-ALL_PARTITIONS := $(PARTITIONS) $(GRADE_PARTITIONS)
+ALL_PARTITIONS := $(PARTITIONS) $(GRADE_PARTITIONS) mru_slice_$(DERIVATIVE)
 $(foreach level,$(ALL_PARTITIONS),$(eval $(BUILD)/$(level)/place/$(level).lef: $(call results,$(level))/3_place.odb ; \
   LEVEL=$(level) LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$$< SDC_FILE=$(abspath $(SDC_$(level))) \
   LEF_FILE=$$@ LIB_FILE=$$(@:.lef=.lib) $(LAYOUT) scripts/write_abstract.tcl))
 PARTITION_FINAL := $(foreach level,$(PARTITIONS),$(call final,$(level))/$(level))
-# $(1) level: the routed views of the partitions of its grade
-partition_final = $(foreach level,$(addsuffix $(call grade_suffix,$(1)),$(PARTITIONS)),$(call final,$(level))/$(level))
+# $(1) level: the routed views of the partitions of its grade. The derivative's top takes its own
+# slice and the B0 writeback.
+partition_final = $(if $(filter mru_$(DERIVATIVE),$(1)),$(call final,mru_slice_$(DERIVATIVE))/mru_slice_$(DERIVATIVE) \
+  $(BUILD)/mru_writeback/b0/final/mru_writeback,\
+  $(foreach level,$(addsuffix $(call grade_suffix,$(1)),$(PARTITIONS)),$(call final,$(level))/$(level)))
 
 $(foreach level,$(ALL_LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/$(level).def))
 $(foreach level,$(ALL_LEVELS),$(eval $(BUILD)/$(level)/place/$(level).def: $(call results,$(level))/3_place.odb ; \
@@ -154,7 +168,6 @@ $(foreach level,$(ALL_PARTITIONS),$(eval gds-$(level): $(call final,$(level))/$(
 # TOP FROM THE CLOCK TREE
 # FROM=4_1_cts builds the tree again. 4_cts.odb is only the flow's copy of it, so FROM=4_cts starts
 # at global routing.
-TOPS := mru mru_$(GRADE)
 $(foreach top,$(TOPS),$(foreach stage,4_cts 5_1_grt 5_route,$(eval $(call stage_rule,$(top),$(stage)))))
 $(foreach top,$(TOPS),$(eval $(call final_rule,$(top))))
 $(foreach top,$(TOPS),$(eval cts-$(top): $(call results,$(top))/4_cts.odb))
@@ -213,7 +226,7 @@ $(foreach level,$(ALL_LEVELS),$(eval report-classes-$(level): $(call final,$(lev
 # placed database.
 # $(1) level. The released levels read the partitions' LEFs as before, and the grade's partitions
 # none, since theirs do not exist at placement.
-partition_lefs = $(if $(filter $(GRADE_PARTITIONS),$(1)),,$(addsuffix .lef,$(call partition_final,$(1))))
+partition_lefs = $(if $(filter $(GRADE_PARTITIONS) mru_slice_$(DERIVATIVE),$(1)),,$(addsuffix .lef,$(call partition_final,$(1))))
 PARTITION_LEFS := $(call partition_lefs,mru)
 $(foreach level,$(ALL_LEVELS),$(eval check-$(level): $(BUILD)/$(level)/place/$(level).def ; \
   LEVEL=$(level) DEF_FILE=$$< CONFIG_FILE=flow/$(call design,$(level))/config.mk EXTRA_LEFS="$(call partition_lefs,$(level))" \

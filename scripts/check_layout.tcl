@@ -27,6 +27,9 @@ set targets {
 foreach level [dict keys $targets] {
   dict set targets ${level}_1200 [dict remove [dict get $targets $level] utilization]
 }
+# The two-lane derivative keeps the 1.1 GHz targets, utilization included: its slice is sized to it.
+dict set targets mru_slice_l2 [dict get $targets mru_slice]
+dict set targets mru_l2 [dict get $targets mru]
 set level $::env(LEVEL)
 set target [dict get $targets $level]
 set failures 0
