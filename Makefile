@@ -49,6 +49,7 @@ RAM_VIEW_TT = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 include tools/tools.mk
 include tools/checks.mk
 include checks/checks.mk
+include checks/latency.mk
 include checks/flat.mk
 include checks/signoff.mk
 include scripts/handoff.mk

@@ -410,6 +410,8 @@ Latency and rate
      - 13 cycles
 
 The figures hold when no line waits for a plane or a credit. The limit on the first-beat latency is 13 cycles.
+The two-lane derivative (``mru_slice_l2``, ``mru_l2``) is allowed 17 cycles for resolve lines, while save lines
+keep the limit of 13. Its first-beat latency comes to 13 cycles for resolve and 6 for save.
 
 Requests that meet on one resource
 ----------------------------------
