@@ -64,7 +64,9 @@ check-reset-bad: $(CHECKS)/cells.v
 # to scan_out[i]. The top's chains run through the partitions' netlists.
 scan_netlists_mru_slice = $(call check_results,mru_slice)/$(CHECK_STAGE).v
 scan_netlists_mru_writeback = $(call check_results,mru_writeback)/$(CHECK_STAGE).v
-scan_netlists_mru = $(foreach level,mru mru_slice mru_writeback,$(call check_results,$(level))/$(CHECK_STAGE).v)
+# The derivative's top takes the B0 writeback's netlist (CHECK_WRITEBACK_NETLIST).
+CHECK_WRITEBACK_NETLIST ?= $(call check_results,mru_writeback)/$(CHECK_STAGE).v
+scan_netlists_mru = $(foreach level,mru mru_slice,$(call check_results,$(level))/$(CHECK_STAGE).v) $(CHECK_WRITEBACK_NETLIST)
 
 # $(1) name, $(2) top, $(3) netlists
 define scan_commands
@@ -108,13 +110,13 @@ check-cells-mru:
 # The grade's spare modules: their share of cell area and how far the rows lie from them, over the
 # core of a partition and over the top's strips, with a map of every spare cell.
 SPARE_LEVELS := mru_slice mru_writeback mru
-SPARE_REGIONS_mru := $(shell sed -n 's/^export SPARE_REGIONS = //p' flow/mru_1200/config.mk)
+SPARE_REGIONS_mru := $(shell sed -n 's/^export SPARE_REGIONS = //p' flow/mru$(or $(CHECK_GRADE),_1200)/config.mk)
 # $(1) level, $(2) DEF, $(3) LEF views of the partitions, $(4) map
 spares_command = $(CHECK_PYTHON) checks/spares.py --level $(1)$(CHECK_GRADE) --def $(2) $(foreach lef,$(CHECK_LEFS) $(3),--lef $(lef)) \
   $(if $(SPARE_REGIONS_$(1)),--regions "$(SPARE_REGIONS_$(1))") --map $(4)
 
 .PHONY: check-spares check-spares-bad $(foreach level,$(SPARE_LEVELS),check-spares-$(level))
-check-spares: $(foreach level,$(SPARE_LEVELS),check-spares-$(level))
+check-spares: $(foreach level,$(filter $(CHECK_LEVELS),$(SPARE_LEVELS)),check-spares-$(level))
 check-spares-mru_slice check-spares-mru_writeback: check-spares-%:
 	mkdir -p $(CHECKS)/spares
 	$(call spares_command,$*,$(call check_def,$*),,$(CHECKS)/spares/$*.csv)

@@ -40,10 +40,20 @@ handoff_final_1200 = $(BUILD)/$(1)_1200/final/$(1)_1200
 handoff_sdc_1200 = constraints/$(1)_1200_$(2).sdc
 handoff_flow_sdc_1200 = constraints/$(1)_1200.sdc
 
+# TWO-LANE DERIVATIVE INPUTS
+# Its own slice and top, in folders and constraints under the level's name and l2, and the B0
+# writeback as released.
+handoff_database_l2 = $(if $(filter mru_writeback,$(1)),$(call handoff_database_b0,$(1)),\
+  $(BUILD)/$(1)_l2/place/results/asap7/$(1)_l2/base/6_final.odb)
+handoff_final_l2 = $(if $(filter mru_writeback,$(1)),$(call handoff_final_b0,$(1)),$(BUILD)/$(1)_l2/final/$(1)_l2)
+handoff_sdc_l2 = $(if $(filter mru_writeback,$(1)),$(call handoff_sdc_b0,$(1),$(2)),constraints/$(1)_l2_$(2).sdc)
+handoff_flow_sdc_l2 = constraints/$(1)_l2.sdc
+
 # A sign-off SDC is rewritten whenever a file that it may source changes.
 handoff_sdc_sources_a0 = $(wildcard constraints/*.sdc)
 handoff_sdc_sources_b0 = $(wildcard constraints/*.sdc $(B0_SDC_DIR)/*.sdc)
 handoff_sdc_sources_1200 = $(wildcard constraints/*.sdc)
+handoff_sdc_sources_l2 = $(handoff_sdc_sources_b0)
 
 # $(1) revision
 handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_database_$(1),$(level)) \
@@ -53,10 +63,12 @@ handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_database_$(1),
     $(foreach corner,$(HANDOFF_CORNERS),_$(handoff_view_$(corner)).lib))) \
   $(call handoff_flow_sdc_$(1),mru)
 
-# $(1) revision, $(2) level. The grade's levels carry spare cells, and a map of them.
+# $(1) revision, $(2) level. The grade's levels and the derivative's own carry spare cells, and a map
+# of them.
+handoff_spares = $(or $(filter 1200,$(1)),$(and $(filter l2,$(1)),$(filter-out mru_writeback,$(2))))
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(if $(filter 1200,$(1)),_spares.csv))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(if $(call handoff_spares,$(1),$(2)),_spares.csv))
 
 # The libraries of a corner at a level: the top also reads its partitions' hand-off views.
 # $(1) revision, $(2) level, $(3) corner
@@ -69,10 +81,10 @@ handoff_log = $(HANDOFF)/$(1)/logs/$(2)
 # The files of a revision are made by a make of their own, which reads this file alone. The
 # layout's rules are then out of reach, so an input that is stale or missing is never rebuilt.
 ifndef HANDOFF_REVISION
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1200
-handoff: handoff-a0 handoff-b0 handoff-1200
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1200 handoff-l2
+handoff: handoff-a0 handoff-b0 handoff-1200 handoff-l2
 
-handoff-a0 handoff-b0 handoff-1200: handoff-%:
+handoff-a0 handoff-b0 handoff-1200 handoff-l2: handoff-%:
 	@missing=0; for file in $(call handoff_inputs,$*); do \
 	  [ -f $$file ] || { echo "FAIL handoff-$*: missing input $$file"; missing=1; }; done; \
 	  [ $$missing = 0 ]
@@ -157,16 +169,16 @@ endef
 HANDOFF_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-HANDOFF_SPARE_REGIONS := $(shell sed -n 's/^export SPARE_REGIONS = //p' flow/mru_1200/config.mk)
+handoff_spare_regions = $(shell sed -n 's/^export SPARE_REGIONS = //p' flow/mru_$(1)/config.mk)
 
-# $(1) level
+# $(1) revision, $(2) level
 define handoff_spare_map
-$(HANDOFF)/1200/$(1)/$(1)_spares.csv: $(call handoff_final_1200,$(1)).def checks/spares.py
-	mkdir -p $$(@D) $$(dir $(call handoff_log,1200,$(1)))
-	PYTHONDONTWRITEBYTECODE=1 python3 checks/spares.py --level $(1)_1200 --def $$< \
-	  $(foreach lef,$(HANDOFF_LEFS) $(if $(filter mru,$(1)),$(addsuffix .lef,$(foreach level,$(HANDOFF_PARTITIONS),$(call handoff_final_1200,$(level))))),--lef $(lef)) \
-	  $(if $(filter mru,$(1)),--regions "$(HANDOFF_SPARE_REGIONS)") --map $$@.part \
-	  > $(call handoff_log,1200,$(1))_spares.log 2>&1 || (tail -5 $(call handoff_log,1200,$(1))_spares.log; exit 1)
+$(HANDOFF)/$(1)/$(2)/$(2)_spares.csv: $(call handoff_final_$(1),$(2)).def checks/spares.py
+	mkdir -p $$(@D) $$(dir $(call handoff_log,$(1),$(2)))
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/spares.py --level $(2)_$(1) --def $$< \
+	  $(foreach lef,$(HANDOFF_LEFS) $(if $(filter mru,$(2)),$(addsuffix .lef,$(foreach level,$(HANDOFF_PARTITIONS),$(call handoff_final_$(1),$(level))))),--lef $(lef)) \
+	  $(if $(filter mru,$(2)),--regions "$(call handoff_spare_regions,$(1))") --map $$@.part \
+	  > $(call handoff_log,$(1),$(2))_spares.log 2>&1 || (tail -5 $(call handoff_log,$(1),$(2))_spares.log; exit 1)
 	mv $$@.part $$@
 endef
 
@@ -182,7 +194,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(HANDOFF_REVISIO
   $(eval $(call handoff_manifest,$(HANDOFF_REVISION),$(level))) \
   $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(HANDOFF_REVISION),$(level),$(mode)))))
 $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition_views,$(HANDOFF_REVISION),$(level))))
-$(if $(filter 1200,$(HANDOFF_REVISION)),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spare_map,$(level)))))
+$(foreach level,$(HANDOFF_LEVELS),$(if $(call handoff_spares,$(HANDOFF_REVISION),$(level)),\
+  $(eval $(call handoff_spare_map,$(HANDOFF_REVISION),$(level)))))
 $(eval $(call handoff_top_lef,$(HANDOFF_REVISION)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_lib,$(HANDOFF_REVISION),$(corner))))
 endif
