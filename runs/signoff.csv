@@ -67,6 +67,23 @@ mru_b0,setup_slack_ns,0.057854
 mru_b0,synth_cells,1216
 mru_b0,timed_endpoints,16578
 mru_b0,wire_length_um,93445.9
+mru_l2,bench_cycles,3144
+mru_l2,bench_first_beat_latency_cycles,13
+mru_l2,bench_resolve_cycles_per_line,8
+mru_l2,bench_save_cycles_per_line,4
+mru_l2,cell_area_um2,836.586
+mru_l2,core_area_um2,32101.7
+mru_l2,die_area_um2,32798.6
+mru_l2,excepted_endpoints,72
+mru_l2,exceptions,8
+mru_l2,hold_slack_ns,0.011372
+mru_l2,max_delays_ns,0.8
+mru_l2,period_ns,0.909
+mru_l2,power_mw,105.175
+mru_l2,setup_slack_ns,0.033705
+mru_l2,synth_cells,1220
+mru_l2,timed_endpoints,16578
+mru_l2,wire_length_um,87528.3
 mru_slice,bench_cycles,2120
 mru_slice,bench_first_beat_latency_cycles,9
 mru_slice,bench_resolve_cycles_per_line,4
@@ -131,6 +148,22 @@ mru_slice_b0,setup_slack_ns,0.035616
 mru_slice_b0,synth_cells,11832
 mru_slice_b0,timed_endpoints,15934
 mru_slice_b0,wire_length_um,119424
+mru_slice_l2,bench_cycles,3144
+mru_slice_l2,bench_first_beat_latency_cycles,13
+mru_slice_l2,bench_resolve_cycles_per_line,8
+mru_slice_l2,bench_save_cycles_per_line,4
+mru_slice_l2,cell_area_um2,2463.03
+mru_slice_l2,core_area_um2,4684.44
+mru_slice_l2,die_area_um2,4897.01
+mru_slice_l2,excepted_endpoints,0
+mru_slice_l2,exceptions,2
+mru_slice_l2,hold_slack_ns,0.007263
+mru_slice_l2,period_ns,0.909
+mru_slice_l2,power_mw,19.358
+mru_slice_l2,setup_slack_ns,0.042328
+mru_slice_l2,synth_cells,9110
+mru_slice_l2,timed_endpoints,13486
+mru_slice_l2,wire_length_um,103166
 mru_writeback,bench_cycles,2120
 mru_writeback,bench_first_beat_latency_cycles,9
 mru_writeback,bench_resolve_cycles_per_line,4
