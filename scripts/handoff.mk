@@ -43,8 +43,8 @@ handoff_flow_sdc_1200 = constraints/$(1)_1200.sdc
 # TWO-LANE DERIVATIVE INPUTS
 # Its own slice and top, in folders and constraints under the level's name and l2, and the B0
 # writeback as released.
-handoff_database_l2 = $(if $(filter mru_writeback,$(1)),$(call handoff_database_b0,$(1)),\
-  $(BUILD)/$(1)_l2/place/results/asap7/$(1)_l2/base/6_final.odb)
+handoff_database_l2 = $(strip $(if $(filter mru_writeback,$(1)),$(call handoff_database_b0,$(1)),\
+  $(BUILD)/$(1)_l2/place/results/asap7/$(1)_l2/base/6_final.odb))
 handoff_final_l2 = $(if $(filter mru_writeback,$(1)),$(call handoff_final_b0,$(1)),$(BUILD)/$(1)_l2/final/$(1)_l2)
 handoff_sdc_l2 = $(if $(filter mru_writeback,$(1)),$(call handoff_sdc_b0,$(1),$(2)),constraints/$(1)_l2_$(2).sdc)
 handoff_flow_sdc_l2 = constraints/$(1)_l2.sdc
