@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the bump points of the top's drop analysis, signoff/bumps.toml, which both revisions' top
-configurations include."""
+"""Writes the bump points of a top's drop analysis from its floorplan: signoff/bumps.toml, which the
+four-lane tops of both grades include, from flow/floorplan.mk, and signoff/bumps_l2.toml, which the
+two-lane derivative's top includes, from flow/mru_l2/config.mk."""
 import argparse
 import math
 import re
