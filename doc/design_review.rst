@@ -323,9 +323,9 @@ are M1 to M5.
      - An ECO proof that compares instances, masters, places and the netlist by the project's own script
        copies what sign-off's frozen and equivalence checks judge.
      - high
-     - The rehearsal configurations carry a ``[frozen]`` table (start at the grade's signed-off layout, keep
-       base layers, clock tree, pins, pin order and outline) and name the resynthesized patched netlist as
-       ``files.synth``. The project writes no check of either.
+     - The rehearsal configurations of the changed partitions carry a ``[frozen]`` table (start at the
+       grade's signed-off layout, keep base layers, clock tree, pins, pin order and outline) and name the
+       resynthesized patched netlist as ``files.synth``. The project writes no check of either.
      - the rehearsal configurations' frozen and equivalence checks (run meco-1)
    * - M5
      - Synthesis maps a patch to the full library (AND-OR and plain flops) while the spares hold a fixed
@@ -335,3 +335,83 @@ are M1 to M5.
      - The patch is synthesized with only the spares' functions. A spare output with loads over 20 um away
        takes its module's buffer, and slew on every changed net is read before sign-off.
      - run meco-1 (the patch's cells against the spares used) and the rehearsal's electrical check
+   * - M6
+     - The rehearsal's top carried a ``[frozen]`` table although the metal-only change leaves that level
+       untouched. Its start is then the final layout, sign-off refuses the comparison, and the row stood
+       pending as a tool limit when the check had nothing to judge.
+     - low
+     - A level that a metal-only change leaves untouched carries no ``[frozen]`` table. Its sameness is the
+       byte comparison of its DEF and netlist with the grade's, and it is signed off with the changed
+       partitions' views.
+     - ``make check-meco-top`` (and ``check-meco-top-bad``, one moved cell fails it) and the sign-off of
+       ``mru_1200_meco`` in release 1.4's ``make meco``
+
+Two-lane derivative
+-------------------
+
+These cases were raised against the plan's section on the two-lane derivative and its locked limits,
+read against the requirements and the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The reused B0 writeback's inputs were timed against the four-lane slice's output clock arrival. A
+       two-lane slice with a shallower tree can break that boundary while each level passes alone.
+     - high
+     - The slice keeps B0's port shares (its sign-off configuration and flow SDC source the 1.1 GHz
+       slice's), and the whole derivative is timed flat in both modes at SS and FF.
+     - flat timing of the derivative (``make signoff-checks-derivative``) and the top's levels and slack
+       checks
+   * - D2
+     - Netlists renamed ``mru_slice_l2`` and ``mru_l2`` would fail equivalence against the RTL and give the
+       testbench nothing to build, since the testbench instantiates ``mru`` and the levels check matches a
+       macro to the RTL module of its name.
+     - high
+     - The modules keep their names, as in the 1.2 GHz grade. ``_l2`` names the configurations, design
+       files, build folders and views.
+     - the equivalence, levels and bench checks of ``mru_slice_l2`` and ``mru_l2``
+   * - D3
+     - With the lane count set only in synthesis, the ingress and the testbench elaborate at four lanes,
+       never pace a resolve start, and lose data against the slice's repeated pass. Equivalence against
+       four-lane RTL fails as well.
+     - high
+     - ``MRU_RESOLVE_LANES=2`` is set in the design and the bench defines of both configurations and in
+       both levels' synthesis. The package edit is shown harmless: the released netlists of both grades
+       synthesize byte for byte as before, and the released configurations pass.
+     - the byte comparison of the released netlists (run derivative-1), the bench, equivalence and rtl
+       checks of both configurations, and the released configurations in release 1.4's ``make signoff``
+   * - D4
+     - The bench prints one first-beat latency over both modes, so the limit of 17 cycles would let save
+       latency grow to 17, where the requirements allow 17 only for two-lane resolve.
+     - medium
+     - An own check runs the two-lane RTL with save lines only, prints their first-beat latency and fails
+       above 13 cycles.
+     - ``make check-save-latency`` (and ``check-save-latency-bad``, which must fail)
+   * - D5
+     - The two-lane RTL had never been simulated, only synthesized for a cell count.
+     - high
+     - The bench, coverage and mutants run at two lanes before the slice floorplan is drawn, and in CI.
+     - the function checks of ``mru_slice_l2`` and ``mru_l2`` (run mutants-l2, CI)
+   * - D6
+     - Keeping the slice's height makes the two-lane slice about 1.8 times as wide as tall, against "about
+       twice as wide as tall".
+     - low
+     - Accepted to keep the signed-off writeback, its pins and the stack's channels. The plan states the
+       departure and its reason. The released parts keep their outlines.
+     - the plan's section on the derivative's floorplan, and the top's levels check
+   * - D7
+     - The derivative's die-area ceilings were unset, and the narrower top has fewer bump columns, so its
+       drop at the worst bump offset may be the harder limit.
+     - medium
+     - The ceilings follow from 52% utilization at the first placement and are set as goals of the two
+       configurations. The chip's bump pitch is applied over the narrower die, and the drop is checked at
+       every east-west position of the pattern at the worst north-south offsets. The reused writeback keeps
+       its A0 limits with B0's rules in its B0 constraints, and has no spares.
+     - the goals of both configurations, ``make bump-offsets-mru_l2``

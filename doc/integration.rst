@@ -383,3 +383,42 @@ A metal-only change is made as the rehearsal of release 1.3 made it (``make meco
   and only its GDS is merged again with the changed partitions.
 - One slice change serves all four slice placements. The partitions' views change, so the top is timed and
   signed off again with them.
+
+The two-lane derivative
+-----------------------
+
+The derivative is the same unit with two resolve lanes per slice, for a lower-cost part. It shares with the
+1.1 GHz part its ports, clocks and port times, its reset and credit behaviour, the pointer fill link and the
+bump pitch, and it contains the 1.1 GHz B0 writeback as released, byte for byte. Only resolve differs in
+rate and latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Lines
+     - First input beat to first output beat
+   * - save
+     - one every 4 cycles
+     - 6 cycles
+   * - resolve
+     - one every 8 cycles
+     - 13 cycles
+
+While a resolve line is in the unit, ``color_in_ready`` paces the input so that each resolve beat takes two
+cycles. A color-cache flush of resolve lines therefore takes twice as long as on the 1.1 GHz part, and
+the memory interface sees half the resolve bandwidth.
+
+The derivative's top (``mru_l2``) is 144.768 x 226.56 um, 14.208 um narrower than the 1.1 GHz top. Its pins
+keep their edges and their north-south positions: inputs on the west edge, outputs on the east. Its four
+slices (``mru_slice_l2``, 94.464 x 51.84 um) stand at the same heights, and the writeback strip on the east
+edge is 14.208 um further west. The M9 supply straps keep their 7.2 um pair pitch from the west edge, and the
+chip's bumps keep their pattern. A row has a bump on every sixth strap of its rail, so over the narrower die
+some rows carry three pads where the 1.1 GHz top has four (``signoff/bumps_l2.toml``). The drop stays within
+1.2% at every east-west position of the pattern at its worst north-south offsets.
+
+``make handoff-l2`` writes the derivative's views into ``build/handoff/l2/LEVEL/`` under the same names as
+above: the slice and the top from ``build/LEVEL_l2/`` with the constraints ``constraints/LEVEL_l2_MODE.sdc``,
+each with its spare map, and the writeback's B0 views. The slice and the top carry spare cells by the 1.2 GHz
+grade's rules. The writeback has none, so a metal-only change in the derivative can touch the slices and the
+top only.

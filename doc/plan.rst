@@ -970,3 +970,111 @@ its final layout, with nothing to judge, and sign-off refuses such a start as a 
 itself. Its sameness is the project's byte comparison instead (``make check-meco-top``: the rehearsal's top
 DEF and netlist against the grade's). The drill that rehearses the flow is described in the
 interface note (section ECO drill), and ``make meco`` rebuilds and signs it off.
+
+Two-lane derivative
+-------------------
+
+The derivative is a lower-cost part of the same unit with two resolve lanes per slice. Resolve then takes one
+line every 8 cycles with a first-beat latency of 13 cycles (the requirements allow 17), and save keeps one
+line every 4 cycles and its 13-cycle limit. It is laid out as a slice and a top of its own (``mru_slice_l2``
+and ``mru_l2``), with the signed-off B0 writeback reused as it is (``mru_writeback_b0``). The 1.1 GHz design
+(A0 and B0) and the 1.2 GHz grade stay as released.
+
+RTL and sizes
+~~~~~~~~~~~~~
+
+The package takes the lane count from the define ``MRU_RESOLVE_LANES``, and 4 without it. Only the
+derivative's builds set it to 2: both levels' synthesis and the design and bench defines of both
+configurations. The modules keep their names (``mru_slice``, ``mru``), and ``_l2`` names the configurations,
+design files, build folders and views. The released netlists of both grades synthesize byte for byte as
+before the edit. The writeback's RTL does not depend on the lane count, and it takes each slice's outputs
+through the same ports at the same timing share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Flops
+     - Cell area (um2)
+   * - ``mru_slice`` (4 lanes, as released)
+     - 24,000
+     - 11,833
+     - 3,640
+     - 2,170
+   * - ``mru_slice_l2``
+     - 18,500
+     - 9,111
+     - 3,003
+     - 1,773
+   * - ``mru_l2`` (own logic)
+     - 10,000
+     - 1,225
+     - 448
+     - 187
+
+The slice's estimate is the four-lane estimate scaled by the synthesized two-lane to four-lane ratio
+(9,111 / 11,833 = 0.770). The lanes are a quarter of the slice's cells, and the registers, the RAM's
+decode and the output stage do not shrink with them. The top's own logic is the four-lane top's less one
+cell of pacing.
+
+Floorplan
+~~~~~~~~~
+
+The slice keeps the released height (51.84 um, 188 rows and 135 pin slots) and its west and east pin
+pattern track for track, so the stack, the 4.224 um channels and the writeback's west pins line up as in
+B0. Its width is taken from 52% utilization at placement of the first two-lane netlist, counted by the
+floorplan check (cells, taps, spares and the RAM over the core). A trial placement on a 88.45 um core gave
+54.1%, or 2,429 um2 placed. At 52% that needs a 4,671 um2 core, 92.0 um wide, so the core takes 1,709 sites
+(92.29 x 50.76 um) and the die 246 slots (94.464 um). The first placement on that outline came to 52.3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Die area
+     - Ceiling
+   * - ``mru_slice_l2``
+     - 94.464 x 51.84 um
+     - 4,897 um2
+     - 5,000 um2
+   * - ``mru_l2``
+     - 144.768 x 226.56 um
+     - 32,799 um2
+     - 33,500 um2
+
+The ceilings are goals of the two configurations, set from this first placement with the 2% of room that
+the released ceilings leave over their dies.
+
+The slice is 1.82 times as wide as tall, against "about twice as wide as tall" in the requirements. This is
+the derivative's departure, taken to keep the signed-off writeback, its pins and the stack's channels. The
+RAM stays at x = 30.24 um against the north edge, and the fill port enters just west of it as before.
+
+The top narrows by the 14.208 um (37 slots) that the slice gives up. The west strip (9.984 um), the
+writeback's offset of 3.072 um east of the slices, the writeback strip on the east edge spanning the stack
+and the east strip (13.056 um) keep their widths. Inputs stay on the west edge and outputs on the east. The
+M8 and M9 mesh keeps its pitches over the narrower core, and the chip's bump pattern keeps its pitch over
+the narrower die (``signoff/bumps_l2.toml``, written by ``scripts/bumps.py`` from the derivative's
+floorplan). A row then has one bump column fewer at some east-west offsets. The height, the rows and so the
+worst north-south offsets stay those of the released top, and ``make bump-offsets-mru_l2`` runs every
+east-west position of the pattern (7.2 um steps over its 43.2 um period) at those offsets.
+
+Constraints and rules
+~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, port budgets and scan rules are the 1.1 GHz ones (``core_clk`` 909 ps, ``fabric_clk`` 800 ps,
+shift 10 ns; color 320 ps, fill 400 ps, data outputs 455 ps, credits 410 ps). The slice keeps the 1.1 GHz
+slice's shares, which the B0 writeback's constraints assume. The derivative's SDCs source the 1.1 GHz ones
+and add B0's rules from the start: 10 ps of hold uncertainty and a 75 ps slew limit on every net. Repair
+aims 15% under the slew limit and 5 ps past the hold uncertainty, as in the 1.2 GHz grade, and the top
+repairs setup 10 ps past the limit. There is no A0 or ECO revision.
+
+Spares
+~~~~~~
+
+The slice and the top carry spare modules by the grade's rules: the same mix, the 15 um staggered grid and
+coverage, two scan flops a slice module on the ungated core clock, and gate-only modules in the top's west
+strip (y = 90 to 176 um) and east strip. The reused writeback has none, so a metal-only change there is not
+possible in this part.

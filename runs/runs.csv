@@ -137,3 +137,11 @@ meco-1,mru_1200_meco,signoff,0.0,0.0,6.9,,0,828.0,7938,81.7
 release-1.3,mru_slice_1200,signoff,0.0,0.0,6.6,,0,2963.9,19226,60.5
 release-1.3,mru_writeback_1200,signoff,0.0,0.0,6.9,,0,2267.9,17015,59.7
 release-1.3,mru_1200,signoff,0.0,0.0,6.9,,0,828.0,7938,81.7
+derivative-1,mru_slice_l2,synth,-60,,,,,1773.0,9111,
+derivative-1,mru_l2,synth,-8,,,,,186.8,1225,
+derivative-1,mru_slice_l2,place,,,,,,,,52.3
+derivative-1,mru_l2,place,,,,,,,,80.0
+derivative-1,mru_slice_l2,route,1.7,0.0,1.9,11,0,2463.0,17706,59.2
+derivative-1,mru_l2,route,33.7,0.0,11.7,97,0,836.6,7727,80.7
+derivative-1,mru_slice_l2,signoff,0.0,0.0,7.3,,0,2463.0,17706,59.2
+derivative-1,mru_l2,signoff,0.0,0.0,11.4,,0,836.6,7727,80.7
