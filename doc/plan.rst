@@ -1015,7 +1015,8 @@ through the same ports at the same timing share.
      - 187
 
 The slice's estimate is the four-lane estimate scaled by the synthesized two-lane to four-lane ratio
-(9,111 / 11,833 = 0.770). The lanes are a quarter of the slice's cells, and the registers, the RAM's
+(9,111 / 11,833 = 0.770), about 18,500. The counts of run synth-1 (8,795 against 11,864) gave about 17,800.
+The present synthesis script counts 316 cells more at two lanes and 31 fewer at four. The lanes are a quarter of the slice's cells, and the registers, the RAM's
 decode and the output stage do not shrink with them. The top's own logic is the four-lane top's less one
 cell of pacing.
 
