@@ -145,3 +145,5 @@ derivative-1,mru_slice_l2,route,1.7,0.0,1.9,11,0,2463.0,17706,59.2
 derivative-1,mru_l2,route,33.7,0.0,11.7,97,0,836.6,7727,80.7
 derivative-1,mru_slice_l2,signoff,0.0,0.0,7.3,,0,2463.0,17706,59.2
 derivative-1,mru_l2,signoff,0.0,0.0,11.4,,0,836.6,7727,80.7
+release-1.4,mru_slice_l2,signoff,0.0,0.0,7.3,,0,2463.0,17706,59.2
+release-1.4,mru_l2,signoff,0.0,0.0,11.4,,0,836.6,7727,80.7
