@@ -1772,6 +1772,7 @@ module mru_tb;
   endtask
 
   task automatic test_both_resets();
+    int taken;
     partner_rate = 0;
     partner_eager = 1'b1;
     partner_noisy = 1'b1;
@@ -1817,6 +1818,35 @@ module mru_tb;
     check_restart(1'b1, 1'b1);
     wait_drained(2000, "flush after overlapping resets");
     wait_fill_credits(200);
+
+    // Fabric reset falling in the last cycle of a core reset of the minimum length
+    // Both resets are applied, so the first line after them pairs with the first plane sent after the link is
+    // back, as at power-on.
+    for (int offset = 0; offset < 10; offset++) begin
+      random_lines(12, 10);
+      send_flush();
+      taken = accepted_lines.size();
+      while (accepted_lines.size() < taken + 6)
+        step();
+      lead_line(4);
+      random_lines(16, 10);
+      send_planes_after_link();
+      wait_source_between_beats();
+      fork
+        begin
+          #((4.0 * core_period_ns - 0.05 - 0.075 * offset) * 1ns);
+          fabric_rst_n = 1'b0;
+        end
+      join_none
+      apply_core_reset(4);
+      step(4);
+      fabric_rst_n = 1'b1;
+      ready_deadline = core_cycle + 24;
+      send_beats();
+      check_restart(1'b1, 1'b1);
+      wait_drained(2000, "flush after a fabric reset in the last cycle of a core reset");
+      wait_fill_credits(200);
+    end
   endtask
 
   task automatic test_random_resets();
