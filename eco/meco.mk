@@ -99,8 +99,8 @@ $(call meco_final,mru_1200)/mru_1200.gds: $(call final,mru_1200)/mru_1200.def \
 meco-mru_1200: $(call meco_final,mru_1200)/mru_1200.gds
 
 # THE TOP UNCHANGED
-# Sign-off refuses a [frozen] start that equals the final layout, so the top's frozen check cannot run
-# (signoff/pending). This stands in: the rehearsal's top DEF and netlist equal the grade's byte for byte.
+# The rehearsal leaves the top's layout as the grade's, so its configuration carries no [frozen] table.
+# Its sameness is this comparison: the rehearsal's top DEF and netlist equal the grade's byte for byte.
 # $(1) DEF and netlist without suffix, to compare with the grade's
 meco_top_compare = for kind in def v; do cmp -s $(call final,mru_1200)/mru_1200.$$kind $(1).$$kind \
   || { echo "FAIL meco top: $(1).$$kind differs from the grade's"; exit 1; }; done; \
