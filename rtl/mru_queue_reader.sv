@@ -42,10 +42,13 @@ module mru_queue_reader
   );
 
   // QUEUE RESET
-  // The queue stays in reset until the fabric side has been seen in reset too, so the fabric's write
-  // pointer is already clear when the write synchronizer below starts sampling it again.
+  // The queue stays in reset until the fabric side has been seen to enter its queue reset and to
+  // leave it again, so the fabric's write pointer is clear when the write synchronizer below starts
+  // sampling it, and a fabric reset that begins while the core reset ends holds this side too, even
+  // before it arrives through the fabric reset's own synchronizer. The fabric side waits only to see
+  // this side enter its queue reset, so the two never wait for each other to leave.
   assign queue_reset_next = core_reset_next | fabric_reset_synced
-                          | (queue_reset & ~fill_queue_reset_seen & ~fill_queue_reset_synced);
+                          | (queue_reset & (~fill_queue_reset_seen | fill_queue_reset_synced));
 
   always_ff @(posedge core_clk) begin
     queue_reset <= queue_reset_next;
