@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who
-worked concrete cases through it. A second reading of the plan and the requirements added cases S1 to S5.
-Each row gives the failing case, its severity, what the design does about it, and the testbench run (``+test=``
-name) or layout run that keeps it covered.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked
+concrete cases through it. A second reading of the plan and the requirements added cases S1 to S5, and the
+specification's testbench case S6. Each row gives the failing case, its severity, what the design does about it,
+and the testbench run (``+test=`` name) or layout run that keeps it covered.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +129,16 @@ name) or layout run that keeps it covered.
      - The Interface document defines the max over the merged entry and grew against the baseline, which is
        count 1 for every pixel under a clear.
      - ``mask``
+   * - S6
+     - A fabric reset that begins in the last core cycle of a core reset reaches the core side only after the
+       core reset has ended there. A side that left its queue reset once it had seen the other side's begin
+       takes a first beat in that gap, starts it on zero pointers with no slot, and pairs every later line
+       with the previous line's plane.
+     - high
+     - The core side leaves its queue reset only once it has seen the fabric side's begin and end. The
+       fabric side waits only to see the core side's begin, so neither waits for the other to leave.
+     - ``both_resets`` (a fabric reset falling 0.05 to 0.725 ns before the end of a core reset of the
+       minimum length, at both grades and at two lanes)
 
 Compact floorplan
 -----------------

@@ -30,6 +30,8 @@ Clocks
 
 - The two clocks are asynchronous to each other, and the unit assumes no phase relation between them. Every
   crossing inside it goes through a two-flop synchronizer.
+- Each clock may run at any frequency up to its rated one (Interface, section Clocks and resets). Either clock
+  may stop between resets, and the unit resumes without loss.
 - Each level's timing view carries the insertion delay of its clock pins (``min_clock_tree_path`` and
   ``max_clock_tree_path``) and was written with no source latency. The chip's tree must balance the registers
   that face the unit against that delay, because the port budgets count from the mean clock arrival at the
@@ -47,16 +49,18 @@ sampled by a two-flop synchronizer in its own domain and reaches the logic as a 
 so a reset only acts while the clocks run.
 
 - Both clocks must run while either reset is low, and each reset must stay low for at least 4 cycles of both
-  clocks (3.64 ns with the functional clocks, 40 ns with the shift clocks).
-- At power-up both resets are asserted. They may be released in either order, because each domain leaves its
-  queue reset only after it has seen the other domain's.
+  clocks (3.64 ns at the rated periods, 40 ns with the shift clocks).
+- At power-up both resets are asserted. They may be released in either order, because the fabric domain
+  leaves its queue reset only after it has seen the core domain's, and the core domain only after it has seen
+  the fabric domain's begin and end.
 - After power-up the outputs are undefined until their clock has sampled the domain's reset low on four edges,
   so the chip must not act on them before that.
 - The downstream of the three output streams must be reset with ``core_rst_n``. After that reset it holds its
   whole depth free and sends no credits until it has received beats.
 - After any reset the chip restarts the color cache's and the metadata cache's flushes together. After a
   fabric reset alone, the color cache first completes a line whose first beat was taken, and restarts once
-  ``pointer_fill_link_up`` has fallen and risen again. After a core reset alone the unit has dropped the line,
+  ``pointer_fill_link_up`` has fallen and risen again. It may stop offering new lines when ``fabric_rst_n``
+  falls or when ``pointer_fill_link_up`` falls. After a core reset alone the unit has dropped the line,
   and the cache restarts at once.
 
 What each reset alone clears is listed in the Interface document, section Resets.

@@ -27,8 +27,9 @@ Clocks and resets
      - asynchronous, active low
      - held low for at least 4 cycles of both clocks
 
-The two clocks are asynchronous. In scan shift both run at 10 ns with ``scan_en`` high. In functional
-operation ``scan_en`` is low.
+The two clocks are asynchronous. Each clock may run at any frequency up to its rated one. The rate figures
+hold at the rated periods. In scan shift both run at 10 ns with ``scan_en`` high. In functional operation
+``scan_en`` is low.
 
 Ports
 -----
@@ -140,8 +141,8 @@ Ports
 Every output is driven from a register. ``color_in_ready``, ``pointer_fill_link_up`` and ``pointer_fill_credit``
 are low after the third clock edge that samples their domain's reset pin low, and the three output valids after
 the fourth. While a stream's valid is low,
-its other outputs keep the values of its last beat, and before its first beat after power-up they are
-undefined.
+its other outputs keep the values of its last beat, through resets too, and before its first beat after
+power-up they are undefined.
 
 Data layout
 -----------
@@ -175,8 +176,11 @@ A line's first beat may wait in the unit (``color_in_ready`` low in the followin
 plane is complete in the queue, the output credits of its mode are held, and its first output beat would leave
 after the previous line's last one. The line starts when the beat leaves the holding stage, which is the cycle
 after it is taken if it does not wait. Once a line has started, its other beats are taken at the rate of the
-line's mode and the line never stalls inside the unit. A configuration packet needs no plane or credit of its
-own, but beats are taken in order, so a packet offered behind a waiting first beat waits with it.
+line's mode and the line never stalls inside the unit. A waiting first beat starts at the latest 4
+``fabric_clk`` plus 6 ``core_clk`` cycles after its plane's last fill beat is taken, and 4 ``core_clk`` cycles
+after the credit return that completes its credits, when nothing else holds it. A configuration packet needs no
+plane or credit of its own, but beats are taken in order, so a packet offered behind a waiting first beat waits
+with it.
 
 A line's mode is the one its render target has when the line's first beat is taken, even if that beat then
 waits. A packet and a line of the same render target meet as follows.
@@ -196,8 +200,8 @@ waits. A packet and a line of the same render target meet as follows.
      - The later one applies, also to a first beat in the next cycle
 
 The testbench's model applies a packet when the packet is taken and reads the mode when a first beat is taken.
-The testbench also fails a packet that is not taken within 3 cycles, except one offered directly behind a first
-beat or within 64 cycles of a reset.
+The testbench also fails a packet that stays offered for more than 3 cycles without being taken, except one
+offered directly behind a first beat, while a reset pin is low, or within 64 core cycles after one rises.
 
 Save mode
 ---------
@@ -357,38 +361,44 @@ Resets
        so a line may leave only in part, and the downstream, which is in reset, discards them. The
        configuration table returns to save mode, the credit counters to the downstream depths and every mask
        half to invalid, and credit pulses during the reset are ignored. The pointer queue is emptied in both
-       domains and a fill credit not yet sent is dropped, so ``pointer_fill_link_up`` falls and rises again
-       after the reset. The next plane sent after that is paired with the next line taken.
+       domains and a fill credit not yet sent is dropped, so ``pointer_fill_link_up`` is low from the fourth
+       ``fabric_clk`` edge after the third ``core_clk`` edge that samples the pin low, and rises again after
+       the reset. The next plane sent after that is paired with the next line taken.
    * - ``fabric_rst_n`` alone
      - The pointer queue is emptied, and a partly filled plane and a fill credit not yet sent are dropped. A
        line whose first beat was taken before the queue reset reached the core side finishes with every
        pointer of the beats that start from then on taken as zero. This includes a first beat still
        waiting for its plane, and such a line takes no queue slot. Its outputs and output credits are
-       otherwise normal, so the output streams stay whole. The queue reset reaches the core side within 8 core
-       cycles of the pin falling, so a line whose first beat is taken in that window may finish either way.
+       otherwise normal, so the output streams stay whole. The queue reset reaches the core side within 4
+       cycles of each clock (8 core cycles at the rated periods) of the pin falling, so a line whose first
+       beat is taken in that window uses its plane's pointers until the queue reset arrives, and zero
+       pointers from then on.
        While the queue is in reset, ``color_in_ready`` is low at line boundaries, configuration packets
        included, and lines taken after it wait for new planes.
    * - both
      - Everything is cleared, as at power-on.
 
-The queue is held in reset in both domains while either reset is applied, and each side leaves reset only
-after it has seen the other side's queue reset, so both Gray pointers and their synchronizers are cleared
-together even for a reset of the minimum length. ``color_in_ready`` is low while the core domain is in reset and rises a few
-cycles after ``core_rst_n`` rises. ``pointer_fill_link_up`` is low while the queue is in reset in the fabric
-domain. A beat offered in the first cycle that ``color_in_ready`` is high is taken.
+Each side holds the queue in reset while its own reset or the other domain's synchronized reset is applied. The
+fabric side leaves its queue reset once it has seen the core side's, and the core side only once it has seen the
+fabric side's queue reset begin and end, so both Gray pointers and their synchronizers are cleared together even
+for a reset of the minimum length, and after a reset no line is taken before the fabric side has left its queue
+reset. When ``core_rst_n`` falls near the end of a fabric reset, ``pointer_fill_link_up`` can rise for a few
+fabric cycles before it falls for the core reset. ``color_in_ready`` is low while the core domain is in reset and,
+after a core reset alone, rises within 8 ``core_clk`` and 4 ``fabric_clk`` cycles after ``core_rst_n`` rises.
+``pointer_fill_link_up`` is low while the queue is in reset in the fabric domain. A beat offered in the first
+cycle that ``color_in_ready`` is high is taken.
 
-The testbench checks output beats up to the second edge that samples ``core_rst_n`` low against its model and
-ignores those after the third. At the fourth edge it drops every line in flight and resets its mode table and
-mask valid bits. For a fabric reset, the lines in flight when the pin falls and those taken before the link is
-back may switch from their plane's pointers to zero pointers at any beat not yet seen at the outputs, and the
-testbench accepts each switch point. It expects zero pointers throughout for a line whose plane was not
-completely sent, and it fails ``color_in_ready`` high at a line boundary once the pin has been low for 8 core
-cycles.
+The testbench checks output beats up to the third edge that samples ``core_rst_n`` low against its model. At the
+fourth edge it drops every line in flight and resets its mode table and mask valid bits. For a fabric reset, the
+lines in flight when the pin falls and those taken before the link is back may switch from their plane's pointers
+to zero pointers at any beat not yet seen at the outputs, and the testbench accepts each switch point. It expects
+zero pointers throughout for a line whose plane was not completely sent, and it fails ``color_in_ready`` high at a
+line boundary once the pin has been low for 8 core cycles.
 
 After a fabric reset alone, the color cache completes a line whose first beat was taken, and restarts the flush
-once ``pointer_fill_link_up`` has fallen and risen again. After a core reset the unit has dropped the line, and the cache restarts at once. The chip restarts
-both caches' flushes together after any reset, and the downstream of the three output streams is reset with
-``core_rst_n``.
+once ``pointer_fill_link_up`` has fallen and risen again. After a core reset the unit has dropped the line, and
+the cache restarts at once. The chip restarts both caches' flushes together after any reset, and the downstream of
+the three output streams is reset with ``core_rst_n``.
 
 Latency and rate
 ----------------

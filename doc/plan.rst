@@ -192,7 +192,9 @@ The two clocks are asynchronous. The modes are ``func`` and ``shift``, and in ``
 as registered synchronous resets. Every other flop has a synchronous reset or none, because the kit's scan
 flops have no asynchronous reset. Each side holds its queue logic in reset while its own reset or the other
 domain's synchronized reset is applied, so both Gray pointers and their synchronizers are cleared together and
-no synchronizer sees a pointer jump.
+no synchronizer sees a pointer jump. The fabric side leaves once it has seen the core side's queue reset, and
+the core side only once it has seen the fabric side's begin and end, so no line is taken while the fabric side
+is still held, even when a fabric reset begins as a core reset ends.
 
 Memories
 --------
