@@ -6,7 +6,6 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-jobs=${CI_JOBS:-4}
 passed=0
 failed=0
 
@@ -28,55 +27,62 @@ step() {
 # Every sign-off configuration names them.
 step ram-views make --no-print-directory ram-views
 
-# FUNCTION
-# The three levels share one testbench, so their runs go side by side, four cores each. The 1.2 GHz
-# grade runs the same testbench at its own periods, and the two-lane derivative at two lanes.
-function_runs() {
-  for level in "$@"; do
-    ( step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 \
-        --out "$out/signoff-$level" >"$out/function-$level.result" ) &
+# STEPS SIDE BY SIDE
+# group runs "name command..." lines side by side and prints each result in order once all have ended.
+group() {
+  local name
+  local names=()
+  while IFS= read -r line; do
+    [ -n "$line" ] || continue
+    name=${line%% *}
+    names+=("$name")
+    # shellcheck disable=SC2086
+    ( step $line >"$out/$name.result" ) &
   done
   wait
-  for level in "$@"; do
-    cat "$out/function-$level.result"
-    if grep -q '^PASS' "$out/function-$level.result"; then
+  for name in "${names[@]}"; do
+    cat "$out/$name.result"
+    if grep -q '^PASS' "$out/$name.result"; then
       passed=$((passed + 1))
     else
       failed=$((failed + 1))
     fi
   done
 }
-function_runs mru mru_slice mru_writeback
-function_runs mru_1200 mru_slice_1200 mru_writeback_1200
-function_runs mru_l2 mru_slice_l2
+
+# FUNCTION
+# The levels share one testbench, so all eight runs go side by side, two cores each. The 1.2 GHz
+# grade runs the same testbench at its own periods, and the two-lane derivative at two lanes.
+group < <(for level in mru mru_slice mru_writeback mru_1200 mru_slice_1200 mru_writeback_1200 mru_l2 mru_slice_l2; do
+  echo "function-$level signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 2 --out $out/signoff-$level"
+done)
+
+# SYNTHESIS
+# Every level's netlist first, so that the flows below share none of their targets.
+step synth make --no-print-directory synth-mru_slice synth-mru_writeback synth-mru synth-mru_slice_1200 \
+  synth-mru_writeback_1200 synth-mru_1200 synth-mru_slice_l2 synth-mru_l2
 
 # FLOW THROUGH PLACEMENT, EQUIVALENCE
-step flow-mru_slice make --no-print-directory ci-flow place-mru_slice
-step synth make --no-print-directory synth-mru_writeback synth-mru synth-mru_slice_1200 synth-mru_writeback_1200 \
-  synth-mru_1200 synth-mru_l2
-
-# THE GRADE'S SLICE WITH ITS SPARES
-# Placed with its spare modules, whose flops must be on the chains, and held to the spare cells' area
-# and coverage.
-step flow-mru_slice_1200 make --no-print-directory place-mru_slice_1200 check-scan-mru_slice check-spares-mru_slice \
-  CHECK_GRADE=_1200
-
-# THE TWO-LANE SLICE
-# Placed at two lanes with its spares, and held to the floorplan, scan and spare targets.
-step flow-mru_slice_l2 make --no-print-directory place-mru_slice_l2 check-mru_slice_l2 check-scan-mru_slice \
-  check-spares-mru_slice CHECK_GRADE=_l2
+# The 1.1 GHz slice with its floorplan, scan and constraint checks and the placed netlist's equivalence;
+# the grade's slice with its spare modules, whose flops must be on the chains, held to the spare cells'
+# area and coverage; the two-lane slice with its spares, held to the floorplan, scan and spare targets.
+group <<LIST
+flow-mru_slice make --no-print-directory ci-flow place-mru_slice
+flow-mru_slice_1200 make --no-print-directory place-mru_slice_1200 check-scan-mru_slice check-spares-mru_slice CHECK_GRADE=_1200
+flow-mru_slice_l2 make --no-print-directory place-mru_slice_l2 check-mru_slice_l2 check-scan-mru_slice check-spares-mru_slice CHECK_GRADE=_l2
+LIST
 
 # CONSTRAINTS AND TAPS
-step early-mru_slice signoff run signoff/mru_slice.toml --early build/mru_slice/place/mru_slice.def -j "$jobs" --out "$out/early-mru_slice"
-step early-mru_writeback signoff run signoff/mru_writeback.toml --early build/mru_writeback/synth/mru_writeback.v -j "$jobs" --out "$out/early-mru_writeback"
-step early-mru signoff run signoff/mru.toml --early build/mru/synth/mru.v -j "$jobs" --out "$out/early-mru"
-for level in mru_slice mru_writeback mru; do
-  step "early-${level}_1200" signoff run "signoff/${level}_1200.toml" --early "build/${level}_1200/synth/$level.v" \
-    -j "$jobs" --out "$out/early-${level}_1200"
-done
-step early-mru_slice_l2 signoff run signoff/mru_slice_l2.toml --early build/mru_slice_l2/place/mru_slice_l2.def \
-  -j "$jobs" --out "$out/early-mru_slice_l2"
-step early-mru_l2 signoff run signoff/mru_l2.toml --early build/mru_l2/synth/mru.v -j "$jobs" --out "$out/early-mru_l2"
+group <<LIST
+early-mru_slice signoff run signoff/mru_slice.toml --early build/mru_slice/place/mru_slice.def -j 2 --out $out/early-mru_slice
+early-mru_writeback signoff run signoff/mru_writeback.toml --early build/mru_writeback/synth/mru_writeback.v -j 2 --out $out/early-mru_writeback
+early-mru signoff run signoff/mru.toml --early build/mru/synth/mru.v -j 2 --out $out/early-mru
+early-mru_slice_1200 signoff run signoff/mru_slice_1200.toml --early build/mru_slice_1200/synth/mru_slice.v -j 2 --out $out/early-mru_slice_1200
+early-mru_writeback_1200 signoff run signoff/mru_writeback_1200.toml --early build/mru_writeback_1200/synth/mru_writeback.v -j 2 --out $out/early-mru_writeback_1200
+early-mru_1200 signoff run signoff/mru_1200.toml --early build/mru_1200/synth/mru.v -j 2 --out $out/early-mru_1200
+early-mru_slice_l2 signoff run signoff/mru_slice_l2.toml --early build/mru_slice_l2/place/mru_slice_l2.def -j 2 --out $out/early-mru_slice_l2
+early-mru_l2 signoff run signoff/mru_l2.toml --early build/mru_l2/synth/mru.v -j 2 --out $out/early-mru_l2
+LIST
 
 # OWN CHECKS
 step check-reset make --no-print-directory check-reset-rtl check-reset-synth
