@@ -147,3 +147,7 @@ derivative-1,mru_slice_l2,signoff,0.0,0.0,7.3,,0,2463.0,17706,59.2
 derivative-1,mru_l2,signoff,0.0,0.0,11.4,,0,836.6,7727,80.7
 release-1.4,mru_slice_l2,signoff,0.0,0.0,7.3,,0,2463.0,17706,59.2
 release-1.4,mru_l2,signoff,0.0,0.0,11.4,,0,836.6,7727,80.7
+release-1.5,mru,signoff,0.0,0.0,15.9,,0,711.7,7303,81.3
+release-1.5,mru_b0,signoff,0.0,0.0,10.9,,0,712.1,7311,81.3
+release-1.5,mru_1200,signoff,0.0,0.0,10.0,,0,829.7,7787,81.7
+release-1.5,mru_l2,signoff,0.0,0.0,8.4,,0,809.7,7339,80.6
